@@ -1,0 +1,216 @@
+.. ===========================================================================
+.. spec.rst -- specification of the pbuf shared cell buffer
+.. ===========================================================================
+
+=====================================
+Efate-PBUF specification
+=====================================
+
+1 Design
+========
+
+Efate-PBUF is the shared cell buffer of one tile of a 12.8 Tb/s switch. It
+stores 64-byte cells from the crossbar in two half-buffers of 512 cells and
+a 64-cell overflow store, keeps one linked list of cells per queue, and
+returns one cell per cycle to the egress pipeline of four 100GbE ports. The
+chip carries 32 tiles. The block is one flat level, ``pbuf``, in ASAP7 at
+937.5 MHz, which is 1.2 times the 781.25 Mcell/s that 400 Gb/s of 64-byte
+cells needs.
+
+Each half is built from single-port macros, so a half can be written or
+read in a cycle, never both. A phase bit alternates the halves between
+write and read in every cycle, and the pair selector picks each cycle's
+read from the half that is read next. This is the bank-conflict avoidance
+of a multi-port memory built from single-port blocks, as in *Hierarchical
+n-port memory built from 1-port cells*, section 3, reduced to two banks
+with a fixed schedule. The overflow store absorbs the arrivals that find
+their half full and can partner either half. Free cells are tracked per
+store in flop bitmaps, with the linked free-address scheme of *A scalable
+shared-buffer ATM switch*, section 2, replaced by a bitmap and a first-free
+index because each store gives out at most one cell every other cycle.
+
+What the ports and registers show is specified in the interface document
+(doc/interface.rst), and this document does not repeat it. Sections 2 to 6
+give the structure that the RTL and the reference model share. The
+physical design follows in sections 7 to 10.
+
+2 Units
+=======
+
+The block is built from the units in the following table, one module per
+file.
+
+=========================  ===================================================
+Module                     Contents
+=========================  ===================================================
+``pbuf``                   top level, every port of the interface
+``pbuf_pkg``               parameters and cell id fields
+``pbuf_reset``             pin register and replicated reset registers
+``pbuf_write_port``        input register, admission, destination, allocation,
+                           link request, A2 and hold registers, credit return
+``pbuf_free_map``          bitmap, free count and first-free index of one store
+``pbuf_queue_table``       per-queue head, tail, count, head location, head
+                           start flag, tail end flag, packet state
+``pbuf_pair_selector``     eligibility and pick, round-robin pointer, last port
+``pbuf_link_store``        two link macros and the overflow store's link flops
+``pbuf_cell_store``        ten cell macros, bank decode and write data select
+``pbuf_read_port``         read pipeline R1 to R3, read multiplexer, egress
+                           credit counters
+``pbuf_counters``          event counters and the core-domain read multiplexer
+``pbuf_regs``              AXI4-Lite slave and configuration registers
+``pbuf_clock_gate``        wrapper of the kit's integrated clock gate
+``pbuf_sram_256x256``      wrapper of ``fakeram7_256x256``
+``pbuf_sram_64x256``       wrapper of ``fakeram7_64x256``
+``pbuf_regfile_128x64``    wrapper of ``fakeregfile_128x64``
+=========================  ===================================================
+
+3 Cell ids and links
+====================
+
+A cell id is 11 bits wide, with the fields given in the following table.
+
+=====  ==========  ==========================================================
+Bits   Field       Meaning
+=====  ==========  ==========================================================
+10     overflow    1 for a cell of the overflow store
+9      half        half 0 or 1 (0 in the overflow store)
+8      bank        bank within the half (0 in the overflow store)
+7:0    row         macro row; 5:0 in the overflow store, 7:6 zero
+=====  ==========  ==========================================================
+
+The cell's index within its half is ``{bank, row}`` (9 bits). A link entry
+is 16 bits: the successor id in bits 10:0, the cell's end flag in bit 11,
+and zero above. Each half's link macro (128 words of 64 bits) holds four
+entries a word, entry ``index[1:0]`` of word ``index[8:2]``. Each arrival
+writes at most one entry, the old tail's, under a 16-bit mask, and the old
+tail's end flag is taken from the queue table, where it stays until then.
+The overflow store's 64 entries are flops.
+
+4 Pipeline
+==========
+
+4.1 Write pipeline
+------------------
+
+A cell in A0 is registered at the pins. In A1 it is classified by the rules
+of interface section 4.2, its destination is the turn half if that half's
+registered free count is not zero, else the overflow store if its count is
+not zero, and its cell is the store's registered first-free index. At the
+end of A1 the queue table, the link entry of the old tail, the free map and
+the counters are updated, and the cell moves with its data to the A2
+register. In A2 the data is written if the destination is the overflow
+store or the half whose write phase is A2, and otherwise moves to the hold
+register and is written in A3. The A2 and hold registers never write the
+same half in one cycle, because consecutive stored cells alternate halves:
+a cell that follows a waiting one is bound for the other half and waits
+too, or goes to the overflow store.
+
+4.2 Free maps
+-------------
+
+Each store keeps a bitmap (1 is free), a registered free count and a
+registered first-free index. The index is the lowest free cell, computed
+in every cycle from the bitmap with the cell allocated in that cycle
+masked out, and registered. A pick in cycle P registers the cell id at the
+end of P, sets the bitmap bit at the end of P+1, and raises the free count
+at the end of P+2, the edge at which the index first can name it. The free
+count and the index therefore always agree, and a cell is free from P+3.
+
+4.3 Queue table and pair selector
+---------------------------------
+
+The queue table holds, for each queue, the head and tail ids, the count,
+the head's store (half 0, half 1 or overflow), the head's start flag, the
+tail's end flag, two bits of pick history, and the packet state. The
+selector reads registered state only: counts, head stores, pick history,
+the last picked port, the round-robin pointer, the phase, the turn bit, the
+input register's valid bit, the free counts, and the egress credits with
+their registered pulses. Eligibility is computed per queue, the highest
+eligible class is found, and the round-robin choice among at most three
+ports is made within it. The pick updates the count, pick history, last
+port, pointer and egress credit in the same cycle.
+
+An arrival in A1 whose queue is empty after that cycle's pick becomes the
+head directly. Its head store and start flag are set from the arrival. The
+old tail's link entry is then not written. When a pick leaves its queue
+empty, the fact travels with the pick to R2, where it suppresses the head
+update.
+
+The ECO adds a key bit below the class (overflow head over half head)
+inside the same structure, one level deeper.
+
+4.4 Read pipeline
+-----------------
+
+The stages of a pick in cycle P are given in the following table.
+
+======  =========  =============================================================
+Stage   Cycle      Work
+======  =========  =============================================================
+pick    P          eligibility, pick, queue and credit update, id registered
+R1      P+1        cell macro read and link entry read (macro or flops)
+R2      P+2        three-way read multiplexer registered; head and start flag
+                   updated from the link entry unless the pick emptied the queue
+R3      P+3        output register loaded, bitmap bit of the cell set at the
+                   end of R1 and free count raised at the end of R2
+port    P+4        ``rd_valid`` and the cell at the pins
+======  =========  =============================================================
+
+The cell's end flag comes from the link entry in R2 when the queue held
+more than one cell at the pick, and from the queue table's tail end flag,
+taken at the pick, otherwise.
+
+5 Memories
+==========
+
+The twelve macros are listed in the following table. Their Liberty views
+are typical only, so timing on paths that touch them is an estimate under a
+10% derate.
+
+====================  ========================  =====  ==========================================
+Store                 Macro                     Count  Organization
+====================  ========================  =====  ==========================================
+half 0 and 1 cells    ``fakeram7_256x256``      4 + 4  2 banks of 256 rows by 2 slices (511:256, 255:0)
+overflow cells        ``fakeram7_64x256``       2      2 slices
+links and end flags   ``fakeregfile_128x64``    2      one per half, 4 entries of 16 bits a word
+====================  ========================  =====  ==========================================
+
+The kit ships no usable model of ``fakeram7_64x256`` or
+``fakeregfile_128x64``, and its model of ``fakeram7_256x256`` ORs write data
+into the word. The project's own models (tb/macros/) write the word as
+given and return the read data after the clock edge. When a read and a
+write meet on one word of the link macro, the bits outside the write mask
+are read as stored and the bits under it are unknown. The link pipeline
+never reads an entry that is written on the same edge, because a cell's
+entry is written when its successor arrives, which is before the cell can
+be picked with that successor counted.
+
+In ``shift`` mode the wrappers hold every chip enable low.
+
+6 Hazards
+=========
+
+The outcome of each case in the following table is given at the ports in
+section 8 of the interface document. This table gives the mechanism.
+
+==========================================  ================================================
+Case                                        Mechanism
+==========================================  ================================================
+Overflow write meets an overflow read       Overflow heads are ineligible for slot P+1 when
+                                            A1 holds a valid cell and the turn half's
+                                            registered free count is zero
+Arrival to a queue emptied by a pick        Becomes the head directly, no link written
+R2 head write after an emptying pick        Suppressed by the flag carried from the pick
+Link read meets a masked write to the       Bits outside the mask read as stored
+same word
+Freed cell given out again                  Bitmap set at P+1, count at P+2, free from P+3;
+                                            the half is written at A2 >= P+4 > R1
+First-free index older than the last        The allocated cell is masked out of the next
+allocation of its store                     index, so back-to-back allocations of the
+                                            overflow store take different cells
+Egress credit pulse meets a pick            Counter takes both, pulse usable from X+1
+Cell without credit finds no space          Dropped in A1, no write is issued
+Threshold written during traffic            Read at each first cell's A1
+==========================================  ================================================
+
+The block has no multicycle or false path inside a clock.
