@@ -230,6 +230,11 @@ the first eligible port in the order ``rr, rr+1, rr+2, rr+3`` (modulo 4)
 wins. The pointer is cleared by the core reset and becomes the picked port
 plus one after each pick. It does not move in a cycle without a pick.
 
+While ``rd_valid`` is low, ``rd_port``, ``rd_class``, ``rd_sop``,
+``rd_eop`` and ``rd_data`` hold the values of the last cell sent. The core
+reset clears the four sideband outputs but not ``rd_data``, which is
+unknown until the first cell after power-up.
+
 5.2 Packet flags
 ----------------
 
@@ -280,6 +285,9 @@ seen together. ``arready`` is high while no read is in progress. The read
 data is captured at the first ``reg_clk`` edge after the read handshake,
 where ``rvalid`` rises, and ``arready`` rises again at the edge where
 ``rvalid`` and ``rready`` are seen together.
+
+While ``bvalid`` or ``rvalid`` is low, ``bresp``, ``rresp`` and ``rdata``
+hold the values of the last response, and the register reset clears them.
 
 A register in the core domain is read as it stands in the first
 ``core_clk`` cycle after the read handshake edge, and the read returns

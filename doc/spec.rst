@@ -131,10 +131,14 @@ ports is made within it. The pick updates the count, pick history, last
 port, pointer and egress credit in the same cycle.
 
 An arrival in A1 whose queue is empty after that cycle's pick becomes the
-head directly. Its head store and start flag are set from the arrival. The
-old tail's link entry is then not written. When a pick leaves its queue
-empty, the fact travels with the pick to R2, where it suppresses the head
-update.
+head directly, and its head store and start flag are set from the
+arrival. An arrival to a queue that is empty at the start of A1 writes no
+link. One whose queue is emptied by the pick of its own A1 cycle still
+writes the entry of the old tail, which is the picked cell. That entry is
+read in R1 but not used, and is written again before the cell can be read
+with a successor, so the link write does not wait for the pick. When a
+pick leaves its queue empty, the fact travels with the pick to R2, where
+it suppresses the head update.
 
 The ECO adds a key bit below the class (overflow head over half head)
 inside the same structure, one level deeper.
