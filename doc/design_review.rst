@@ -1,0 +1,140 @@
+.. ===========================================================================
+.. design_review.rst -- review findings against the plan
+.. ===========================================================================
+
+=====================================
+Efate-PBUF design review
+=====================================
+
+1 Result
+========
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked
+concrete cases through it and reported the faults that they could show.
+The plan was then fixed. The following table gives each failing case, its
+severity, the fix or the reason for none, and the test or run that covers
+it. Run names are those of the bench (tb/pbuf_tb.sv, selected by
+``+test=``), of the trace compare (``make trace``), of the protocol models
+(``make model``) and of the flow records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A queue holds cells 8 and 9 in one link word. Cell 8 is picked, its
+       word is read in the next cycle, and the same cycle writes cell 9's
+       entry for a new arrival. A link model that returned unknown data for
+       the whole word made the queue's head unknown.
+     - serious
+     - The link macro model returns the bits outside the write mask as
+       stored, and the pipeline never reads an entry written on the same
+       edge.
+     - ``test=directed`` (shared link word), ``make trace``, pipeline model
+   * - 2
+     - A queue's only cell is picked, freed and given to another queue,
+       which links a successor to it. The first queue's next arrival wrote
+       its stale tail entry, cutting the other queue's list. In a variant,
+       the stale head write of the pick met an arrival that had set the
+       head.
+     - serious
+     - An arrival to a queue that is empty after its cycle's pick becomes
+       the head, and a pick that empties its queue suppresses its head
+       write. A freed cell is given out no earlier than P+3.
+     - ``test=directed`` (arrivals 0 to 3 cycles after the pick), message
+       and pipeline models
+   * - 3
+     - Egress credits cleared by the core reset left every queue
+       ineligible, and a reset in mid-traffic lost or doubled credits.
+     - serious
+     - The counters reset to 16 and saturate, excess pulses are counted as
+       errors, and the egress pipeline shares ``core_rst_n``.
+     - ``test=core_reset``
+   * - 4
+     - Making overflow heads ineligible only when an arrival is admitted to
+       the overflow store put admission inside the selector loop, about
+       1,050 to 1,400 ps against a 1,067 ps period.
+     - serious
+     - Overflow heads are ineligible for the next slot whenever A1 holds a
+       valid cell and the turn half's registered free count is zero.
+     - ``test=overflow``, ``make trace``, selector-loop slack in the
+       placement record
+   * - 5
+     - The functional ECO adds two or three gate levels to the selector
+       loop with the macros and clock tree frozen, so a base revision
+       closed with less margin fails setup after the ECO.
+     - serious
+     - The base revision closes the selector loop with at least 150 ps of
+       setup slack at SS, and the arbitration takes one more key bit below
+       the class at the cost of one level.
+     - selector-loop slack in each flow record
+   * - 6
+     - Using an egress credit in the cycle of its pulse put 530 ps of input
+       delay in front of the selector loop.
+     - minor
+     - ``eg_credit`` is registered at the pins and usable from the next
+       cycle.
+     - ``test=workload`` credit checks, port timing in sign-off
+   * - 7
+     - A reset pin with 420 ps of input delay could not reach some 8,000
+       flops across the die in one cycle.
+     - minor
+     - Each reset is registered at its pin and fanned out by replicated
+       registers, with a fixed latency of two cycles stated in the
+       interface.
+     - ``test=core_reset``, ``test=reg_reset``, reset paths in timing
+   * - 8
+     - A cell sent without credit into a full buffer overwrote a live cell,
+       and a refused packet whose last cell had a bad class left its queue
+       dropping the next packet.
+     - minor
+     - Such an arrival is dropped and counted, a first cell always starts a
+       new packet, and a bad class changes no packet state.
+     - ``test=protocol``
+   * - 9
+     - Read literally, "other than the previous pick's port" left a port
+       starved after an idle cycle.
+     - minor
+     - Only the port picked in the immediately preceding cycle is
+       excluded.
+     - ``test=one_port``
+   * - 10
+     - A read accepted before ``reg_rst_n`` was forgotten, and a master that
+       was not reset waited for ever.
+     - minor
+     - The AXI4-Lite master shares ``reg_rst_n``.
+     - ``test=reg_reset``
+   * - 11
+     - Each macro input misses hold at FF by about 25 ps, about 3,000 pins.
+     - note
+     - The channels keep room for hold buffers.
+     - fast-corner hold in sign-off
+   * - 12
+     - With each arrival's half chosen by the parity of its write cycle, an
+       even credit loop sent every refill into the half just read, and a
+       sustained run locked at 0.50 cells per cycle.
+     - serious
+     - Arrivals alternate between the halves by a turn bit, with a
+       one-cycle hold stage, and credits follow that split.
+     - ``test=workload`` at crossbar delays of both parities
+   * - 13
+     - With one active class per port, about one read slot in six finds no
+       head in its half, 0.80 to 0.85 cells per cycle.
+     - serious
+     - None within the structure, because every read slot is tied to one
+       half. The 0.95 target is measured on the sustained workload, and
+       the one-class figure is recorded as a property of the structure.
+     - ``test=one_class``
+   * - 14
+     - Nothing recorded whether a head starts a packet, so ``rd_sop`` had no
+       source.
+     - minor
+     - The queue table keeps a start flag per queue, set from the end flag
+       of the cell sent last or from the arrival that becomes the head.
+     - bench packet checks in every run
