@@ -254,7 +254,7 @@ class PbufModel:
                 value = EGRESS_CREDITS
                 self.err_egress = (self.err_egress + 1) & COUNTER_MASK
             if value < 0:
-                raise ModelError("cycle %d: egress credit of port %d below zero" % (self.cycle, port))
+                raise ModelError("step %d: egress credit of port %d below zero" % (self.cycle, port))
             self.egress[port] = value
         pulses = inputs["eg_credit"]
         self.eg_pulse = [(pulses >> port) & 1 for port in range(PORTS)]
@@ -269,7 +269,7 @@ class PbufModel:
         for store in (0, 1, OVERFLOW):
             limit = OVF_CELLS if store == OVERFLOW else HALF_CELLS
             if not 0 <= self.free[store] <= limit:
-                raise ModelError("cycle %d: free count of store %d is %d" % (self.cycle, store, self.free[store]))
+                raise ModelError("step %d: free count of store %d is %d" % (self.cycle, store, self.free[store]))
 
         # read pipeline to the port
         leaving = self.read_pipe[2]
@@ -312,7 +312,7 @@ class PbufModel:
         written = []
         if self.hold_cell is not None:
             if self.hold_cell.store != self.phase:
-                raise ModelError("cycle %d: held cell not in its write phase" % self.cycle)
+                raise ModelError("step %d: held cell not in its write phase" % self.cycle)
             self.hold_cell.written = self.cycle
             written.append(self.hold_cell.store)
             self.hold_cell = None
@@ -321,7 +321,7 @@ class PbufModel:
             if cell.store == OVERFLOW or cell.store == self.phase:
                 cell.written = self.cycle
                 if cell.store in written:
-                    raise ModelError("cycle %d: two writes to store %d" % (self.cycle, cell.store))
+                    raise ModelError("step %d: two writes to store %d" % (self.cycle, cell.store))
                 written.append(cell.store)
             else:
                 self.hold_cell = cell
@@ -330,7 +330,7 @@ class PbufModel:
         # a store is never read and written in one cycle
         reading = self.read_pipe[0]
         if reading is not None and reading[5] in written:
-            raise ModelError("cycle %d: store %d read and written" % (self.cycle, reading[5]))
+            raise ModelError("step %d: store %d read and written" % (self.cycle, reading[5]))
 
     def _eligible(self, queue_index, port, overflow_free):
         queue = self.queues[queue_index]
@@ -364,7 +364,7 @@ class PbufModel:
         queue = self.queues[queue_index]
         cell = queue.cells.popleft()
         if cell.written is None or cell.written > self.cycle:
-            raise ModelError("cycle %d: queue %d picked before its data is written" % (self.cycle, queue_index))
+            raise ModelError("step %d: queue %d picked before its data is written" % (self.cycle, queue_index))
         sop = 1 if (queue.last_eop or cell.starts) else 0
         eop = 1 if cell.eop else 0
         queue.last_eop = bool(eop)

@@ -6,6 +6,7 @@
 import argparse
 import glob
 import os
+import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -130,16 +131,36 @@ def run_case(path):
     return checks, failures
 
 
+def run_broken_trace(path):
+    expected = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("# expect:"):
+                expected = line.split(":", 1)[1].strip()
+    if not expected:
+        raise CaseError("%s: no '# expect:' line" % path)
+    compare = os.path.join(ROOT, "scripts", "trace_compare.py")
+    result = subprocess.run([sys.executable, compare, "--trace", path],
+                            capture_output=True, text=True, timeout=120)
+    lines = result.stdout.strip().splitlines()
+    last = lines[-1] if lines else ""
+    wanted = "TRACE COMPARE FAIL " + expected
+    if result.returncode == 0 or not last.startswith(wanted):
+        return ["compare gave '%s' (exit %d), expected '%s'" % (last, result.returncode, wanted)]
+    return []
+
+
 def show(value):
     return "x" if value is None else "0x%x" % value
 
 
 def main():
     parser = argparse.ArgumentParser(description="Run the pbuf model on hand-written cases.")
-    parser.add_argument("cases", nargs="*", help="case files (default: tests/cases/*.case)")
+    parser.add_argument("cases", nargs="*", help="case files (default: tests/cases/*.case and *.trace)")
     arguments = parser.parse_args()
 
-    paths = arguments.cases or sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*.case")))
+    paths = arguments.cases or sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*.case"))
+                                      + glob.glob(os.path.join(ROOT, "tests", "cases", "*.trace")))
     if not paths:
         print("MODEL CASES FAIL no case files")
         return 1
@@ -148,7 +169,10 @@ def main():
     for path in paths:
         name = os.path.basename(path)
         try:
-            checks, failures = run_case(path)
+            if path.endswith(".trace"):
+                checks, failures = 1, run_broken_trace(path)
+            else:
+                checks, failures = run_case(path)
         except Exception as error:
             print("%-32s ERROR %s: %s" % (name, type(error).__name__, error))
             failed += 1

@@ -214,8 +214,9 @@ def compare(path):
             expected = model.step(driven_inputs(inputs, number))
         except CompareFailure:
             raise
-        except Exception:
-            raise CompareFailure("model crashed at cycle %d:\n%s" % (cycle, traceback.format_exc()))
+        except Exception as error:
+            traceback.print_exc(file=sys.stdout)
+            raise CompareFailure("model crashed at cycle %d: %s" % (cycle, error))
 
         known = expected["wr_credit"] is not None and expected["awready"] is not None
         if was_known and not known:
