@@ -307,9 +307,9 @@ write of a configuration register (under ``wstrb``)     OKAY      --
 write of a read-only register or an unmapped address    SLVERR    ignored
 ======================================================  ========  ==========
 
-A read and a write of the same register may be in progress together. The
-read returns the old value if its data is captured before the write takes
-effect, as section 6.1 gives, and the new value otherwise.
+A read and a write of the same register may be in progress together. A
+read whose data is captured at or before the edge where the write takes
+effect returns the old value, and a later one the new value.
 
 6.2 Register map
 ----------------
@@ -330,8 +330,8 @@ Offset   Name                 Access  Domain  Bits   Content
 0x020    ``FREE_HALF0``       RO      core    10     registered free count of half 0
 0x024    ``FREE_HALF1``       RO      core    10     registered free count of half 1
 0x028    ``FREE_OVERFLOW``    RO      core    7      registered free count of the overflow store
-0x100    ``THRESHOLD[q]``     RW      reg     10     admission threshold, reset 1023
-0x200    ``OCCUPANCY[q]``     RO      core    10     cells held by queue q
+0x100    ``THRESHOLD[q]``     RW      reg     11     admission threshold, reset 2047
+0x200    ``OCCUPANCY[q]``     RO      core    11     cells held by queue q
 0x300    ``ARRIVALS[q]``      RO      core    32     cells stored in queue q
 0x400    ``DROPS[q]``         RO      core    32     cells of refused packets of queue q
 0x500    ``DEPARTURES[q]``    RO      core    32     cells picked from queue q
