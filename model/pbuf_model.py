@@ -13,8 +13,8 @@ EGRESS_CREDITS  = 16
 RD_LATENCY      = 4
 CORE_RST_CYCLES = 2
 REG_RST_CYCLES  = 2
-THRESHOLD_RESET = 1023
-THRESHOLD_BITS  = 10
+THRESHOLD_RESET = 2047
+THRESHOLD_BITS  = 11
 BLOCK_ID        = 0x50425546
 BLOCK_CONFIG    = (EGRESS_CREDITS << 8) | CLASSES
 
@@ -455,7 +455,7 @@ class PbufModel:
         queue_index = (offset & 0xFF) >> 2
         base = offset & 0xF00
         if base == 0x200:
-            return len(self.queues[queue_index].cells) & 0x3FF
+            return len(self.queues[queue_index].cells) & 0x7FF
         if base == 0x300:
             return self.arrivals[queue_index]
         if base == 0x400:
