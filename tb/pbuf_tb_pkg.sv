@@ -16,7 +16,7 @@ package pbuf_tb_pkg;
   localparam int EGRESS_CREDITS  = 16;
   localparam int RD_LATENCY      = 4;
   localparam int LATENCY_LIMIT   = 5;
-  localparam int THRESHOLD_RESET = 1023;
+  localparam int THRESHOLD_RESET = 2047;
 
   // Bench storage
   localparam int RING_CELLS   = 2048;
