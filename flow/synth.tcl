@@ -22,8 +22,11 @@ proc liberty {flavour} {
   return $files
 }
 
+# Logic maps to all three flavours, since SLVT buys the selector loop its
+# setup margin. synth.mk holds SLVT to 32% of the cells. Flops and clock
+# gates are RVT.
 set flop_lib    [glob $lib_dir/asap7sc7p5t_SEQ_RVT_SS_*.lib]
-set logic_libs  [concat [liberty LVT] [liberty RVT]]
+set logic_libs  [concat [liberty LVT] [liberty RVT] [liberty SLVT]]
 set macros      {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64}
 
 foreach lib [concat $logic_libs $flop_lib] {
@@ -138,7 +141,7 @@ insbuf -buf BUFx2_ASAP7_75t_R A Y
 # The JSON stat leaves the macros out, so that its area is that of the
 # standard cells alone.
 set stat_args {}
-foreach lib [concat $logic_libs [liberty SLVT] $flop_lib] {
+foreach lib [concat $logic_libs $flop_lib] {
   lappend stat_args -liberty $lib
 }
 set macro_args {}
