@@ -1,0 +1,208 @@
+// =============================================================================
+// pbuf_read_port.sv -- read pipeline, read multiplexer and egress credits
+// =============================================================================
+
+module pbuf_read_port
+  import pbuf_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+
+  // Egress pipeline
+  input  logic [PORTS-1:0]       eg_credit,
+  output logic                   rd_valid,
+  output logic [PORT_WIDTH-1:0]  rd_port,
+  output logic [CLASS_WIDTH-1:0] rd_class,
+  output logic                   rd_sop,
+  output logic                   rd_eop,
+  output logic [DATA_WIDTH-1:0]  rd_data,
+
+  // Pick and the picked queue in R1
+  input  logic                   pick_valid,
+  input  logic [PORTS-1:0]       pick_port,
+  input  logic [ID_WIDTH-1:0]    r1_id,
+  input  logic                   r1_sop,
+  input  logic                   r1_single,
+  input  logic                   r1_tail_eop,
+  input  logic [PORT_WIDTH-1:0]  r1_port,
+  input  logic [CLASS_WIDTH-1:0] r1_class,
+  output logic                   r1_valid,
+  output logic [PORTS-1:0]       credit_available,
+  output logic [PORTS-1:0]       credit_error,
+
+  // R2 link entry and head update
+  input  logic                   successor_eop,
+  output logic                   head_update,
+  output logic [PORT_WIDTH-1:0]  head_update_port,
+  output logic [CLASS_WIDTH-1:0] head_update_class,
+  output logic                   head_successor_sop,
+
+  // R2 read data
+  input  logic [DATA_WIDTH-1:0]  half0_data,
+  input  logic [DATA_WIDTH-1:0]  half1_data,
+  input  logic [DATA_WIDTH-1:0]  overflow_data
+);
+
+  // Egress credits
+  // The pin register makes a returned credit usable from the next cycle.
+  // A pick and a returned credit in one cycle both count.
+  logic [PORTS-1:0]        credit_pulse;
+  logic [CREDIT_WIDTH-1:0] credit_count   [PORTS];
+  logic [PORTS-1:0]        credit_nonzero;
+
+  always_ff @(posedge clk)
+    if (rst)
+      credit_pulse <= '0;
+    else
+      credit_pulse <= eg_credit;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_credit
+    logic                    full;
+    logic                    last;
+    logic [CREDIT_WIDTH-1:0] count_up;
+    logic [CREDIT_WIDTH-1:0] count_down;
+
+    assign full       = credit_count[port] == CREDIT_WIDTH'(EGRESS_CREDITS);
+    assign last       = credit_count[port] == CREDIT_WIDTH'(1);
+    assign count_up   = full ? credit_count[port] : credit_count[port] + CREDIT_WIDTH'(1);
+    assign count_down = credit_count[port] - CREDIT_WIDTH'(1);
+
+    assign credit_error[port] = credit_pulse[port] && full && !pick_port[port];
+
+    always_ff @(posedge clk)
+      if (rst) begin
+        credit_count[port]   <= CREDIT_WIDTH'(EGRESS_CREDITS);
+        credit_nonzero[port] <= 1'b1;
+      end else if (pick_port[port] && !credit_pulse[port]) begin
+        credit_count[port]   <= count_down;
+        credit_nonzero[port] <= !last;
+      end else if (credit_pulse[port] && !pick_port[port]) begin
+        credit_count[port]   <= count_up;
+        credit_nonzero[port] <= 1'b1;
+      end
+  end
+
+  assign credit_available = credit_nonzero | credit_pulse;
+
+  // Pipeline control
+  logic                   r2_valid;
+  logic                   r3_valid;
+  logic [PORT_WIDTH-1:0]  r2_port;
+  logic [CLASS_WIDTH-1:0] r2_class;
+  logic                   r2_sop;
+  logic                   r2_single;
+  logic                   r2_tail_eop;
+  logic                   r2_overflow;
+  logic                   r2_half;
+  logic                   r2_eop;
+  logic [PORT_WIDTH-1:0]  r3_port;
+  logic [CLASS_WIDTH-1:0] r3_class;
+  logic                   r3_sop;
+  logic                   r3_eop;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      r1_valid <= 1'b0;
+      r2_valid <= 1'b0;
+      r3_valid <= 1'b0;
+    end else begin
+      r1_valid <= pick_valid;
+      r2_valid <= r1_valid;
+      r3_valid <= r2_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    r2_port     <= r1_port;
+    r2_class    <= r1_class;
+    r2_sop      <= r1_sop;
+    r2_single   <= r1_single;
+    r2_tail_eop <= r1_tail_eop;
+    r2_overflow <= r1_id[ID_OVERFLOW];
+    r2_half     <= r1_id[ID_HALF];
+
+    r3_port     <= r2_port;
+    r3_class    <= r2_class;
+    r3_sop      <= r2_sop;
+    r3_eop      <= r2_eop;
+  end
+
+  // End flag and head update
+  // A pick that took the only cell of its queue carries that fact here, so
+  // the link entry does not overwrite a head set by a later arrival.
+  assign r2_eop             = r2_single ? r2_tail_eop : successor_eop;
+  assign head_update        = r2_valid && !r2_single;
+  assign head_update_port   = r2_port;
+  assign head_update_class  = r2_class;
+  assign head_successor_sop = successor_eop;
+
+  // Read multiplexer
+  logic [DATA_WIDTH-1:0] r2_data;
+
+  always_comb
+    if (r2_overflow)
+      r2_data = overflow_data;
+    else if (r2_half)
+      r2_data = half1_data;
+    else
+      r2_data = half0_data;
+
+  // Output sideband
+  always_ff @(posedge clk)
+    if (rst) begin
+      rd_valid <= 1'b0;
+      rd_port  <= '0;
+      rd_class <= '0;
+      rd_sop   <= 1'b0;
+      rd_eop   <= 1'b0;
+    end else begin
+      rd_valid <= r3_valid;
+
+      if (r3_valid) begin
+        rd_port  <= r3_port;
+        rd_class <= r3_class;
+        rd_sop   <= r3_sop;
+        rd_eop   <= r3_eop;
+      end
+    end
+
+  // Data registers
+  // Each slice has its own gates. The output register loads only with a
+  // cell that is sent, so the bus holds the last cell sent, also through
+  // a core reset.
+  logic output_load;
+
+  assign output_load = r3_valid && !rst;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    localparam int LOW = slice * SLICE_WIDTH;
+
+    logic                   r3_clk;
+    logic                   out_clk;
+    logic [SLICE_WIDTH-1:0] r3_bits;
+    logic [SLICE_WIDTH-1:0] out_bits;
+
+    pbuf_clock_gate r3_gate (
+      .clk         (clk),
+      .enable      (r2_valid),
+      .test_enable (scan_en),
+      .gated_clk   (r3_clk)
+    );
+
+    pbuf_clock_gate out_gate (
+      .clk         (clk),
+      .enable      (output_load),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk)
+    );
+
+    always_ff @(posedge r3_clk)
+      r3_bits <= r2_data[LOW +: SLICE_WIDTH];
+
+    always_ff @(posedge out_clk)
+      out_bits <= r3_bits;
+
+    assign rd_data[LOW +: SLICE_WIDTH] = out_bits;
+  end
+
+endmodule
