@@ -1400,7 +1400,7 @@ module pbuf_tb;
         crossbar_credits++;
         crossbar_due.delete(i);
       end
-    if (credit_balance_check && model_live && core_low_age > 4 && !next_low) begin
+    if (credit_balance_check && prediction_valid && core_low_age > 4 && !next_low) begin
       int held;
       held = crossbar_credits + crossbar_due.size() + int'(s_wr_valid) + int'(pred_wr_credit);
       if (held != owed)
@@ -2694,8 +2694,31 @@ module pbuf_tb;
   // Mixed random traffic
   // -------------------------------------------------------------------------
 
+  // Shift mode leaves the flops holding the shifted pattern, so outputs are
+  // not judged until both resets have acted again
+  task automatic shift_then_reset();
+    int release_cycle;
+    prediction_valid = 0;
+    reg_pred_valid   = 0;
+    rd_data_known    = 0;
+    scan_en          = 1;
+    repeat (40) begin
+      scan_in = 16'(random_below(1 << 16));
+      @(negedge core_clk);
+    end
+    scan_en           = 0;
+    scan_in           = 0;
+    core_reset_from   = cycle + 2;
+    core_reset_length = 6;
+    reg_reset_left    = 3;
+    release_cycle     = cycle + 40;
+    wait_until_cycle(release_cycle);
+    expect_read(ADDR_BLOCK_ID, BLOCK_ID_VALUE, RESP_OKAY, "register access after shift mode");
+  endtask
+
   task automatic test_random();
     start_run(14000);
+    shift_then_reset();
     for (int i = 0; i < 8; i++)
       expect_write(ADDR_THRESHOLD + 12'(4 * random_below(queues)), 32'(4 + random_below(40)), 4'hF,
                    RESP_OKAY, "threshold write");
