@@ -148,6 +148,8 @@ module pbuf
   logic [PORTS-1:0]                 credit_error;
 
   logic                             r1_valid;
+  logic                             r2_valid;
+  logic [ID_WIDTH-1:0]              r2_id;
   logic [ID_WIDTH-1:0]              r1_id;
   logic                             r1_sop;
   logic                             r1_single;
@@ -235,14 +237,14 @@ module pbuf
   );
 
   // Free maps
-  // A released cell is set in its map at the end of R1.
+  // A read cell returns to its map at the end of R2.
   logic release_half0;
   logic release_half1;
   logic release_overflow;
 
-  assign release_half0    = r1_valid && !r1_id[ID_OVERFLOW] && !r1_id[ID_HALF];
-  assign release_half1    = r1_valid && !r1_id[ID_OVERFLOW] && r1_id[ID_HALF];
-  assign release_overflow = r1_valid && r1_id[ID_OVERFLOW];
+  assign release_half0    = r2_valid && !r2_id[ID_OVERFLOW] && !r2_id[ID_HALF];
+  assign release_half1    = r2_valid && !r2_id[ID_OVERFLOW] && r2_id[ID_HALF];
+  assign release_overflow = r2_valid && r2_id[ID_OVERFLOW];
 
   pbuf_free_map #(
     .CELLS       (HALF_CELLS),
@@ -253,7 +255,7 @@ module pbuf
     .rst           (core_rst[RESET_HALF0 +: 2]),
     .allocate      (allocate_half0),
     .release_valid (release_half0),
-    .release_index (r1_id[INDEX_WIDTH-1:0]),
+    .release_index (r2_id[INDEX_WIDTH-1:0]),
     .free_count    (free_count_half0),
     .free_zero      (free_zero_half0),
     .free_zero_kept (free_zero_kept_half0),
@@ -269,7 +271,7 @@ module pbuf
     .rst           (core_rst[RESET_HALF1 +: 2]),
     .allocate      (allocate_half1),
     .release_valid (release_half1),
-    .release_index (r1_id[INDEX_WIDTH-1:0]),
+    .release_index (r2_id[INDEX_WIDTH-1:0]),
     .free_count    (free_count_half1),
     .free_zero      (free_zero_half1),
     .free_zero_kept (free_zero_kept_half1),
@@ -287,7 +289,7 @@ module pbuf
     .rst           ({2{core_rst[RESET_OVERFLOW]}}),
     .allocate      (allocate_overflow),
     .release_valid (release_overflow),
-    .release_index (r1_id[OVERFLOW_WIDTH-1:0]),
+    .release_index (r2_id[OVERFLOW_WIDTH-1:0]),
     .free_count    (free_count_overflow),
     .free_zero      (free_zero_overflow),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -404,6 +406,8 @@ module pbuf
     .r1_port            (r1_port),
     .r1_class           (r1_class),
     .r1_valid           (r1_valid),
+    .r2_valid           (r2_valid),
+    .r2_id              (r2_id),
     .credit_available   (credit_available),
     .credit_error       (credit_error),
     .successor_eop      (successor_eop),

@@ -56,15 +56,17 @@ module pbuf_cell_store
     logic                   writing;
     logic                   access;
     logic [INDEX_WIDTH-1:0] index;
-    logic                   read_bank;
 
     assign writing = phase == 1'(half);
     assign access  = writing ? half_write : half_read;
     assign index   = writing ? half_write_index : half_read_index;
 
     // Bank of the read, for R2
+    // One copy is kept for every 64 data bits.
+    (* keep *) logic [SELECT_COPIES-1:0] read_bank;
+
     always_ff @(posedge clk)
-      read_bank <= half_read_index[ID_BANK];
+      read_bank <= {SELECT_COPIES{half_read_index[ID_BANK]}};
 
     logic [DATA_WIDTH-1:0] bank_data [BANKS];
 
@@ -84,7 +86,11 @@ module pbuf_cell_store
       end
     end
 
-    assign half_data[half] = read_bank ? bank_data[1] : bank_data[0];
+    always_comb
+      for (int copy = 0; copy < SELECT_COPIES; copy++)
+        half_data[half][copy * SELECT_WIDTH +: SELECT_WIDTH] = read_bank[copy]
+                                                             ? bank_data[1][copy * SELECT_WIDTH +: SELECT_WIDTH]
+                                                             : bank_data[0][copy * SELECT_WIDTH +: SELECT_WIDTH];
   end
 
   // Overflow macros

@@ -15,7 +15,7 @@ module pbuf_free_map #(
   // Allocation in A1
   input  logic                   allocate,
 
-  // Release in R1
+  // Release in R2
   input  logic                   release_valid,
   input  logic [INDEX_WIDTH-1:0] release_index,
 
@@ -43,13 +43,37 @@ module pbuf_free_map #(
     return index[0];
   endfunction
 
+  // One-hot decode
+  // Each three-bit field is predecoded, and every output is the AND of one
+  // line from each field.
+  localparam int FIELDS = (INDEX_WIDTH + 2) / 3;
+
+  function automatic logic [CELLS-1:0] decode(input logic [INDEX_WIDTH-1:0] index);
+    logic [FIELDS-1:0][7:0] lines;
+    logic [FIELDS*3-1:0]    wide;
+    logic [CELLS-1:0]       bits;
+    logic [FIELDS*3-1:0]    address;
+
+    wide = (FIELDS * 3)'(index);
+    for (int field = 0; field < FIELDS; field++)
+      lines[field] = 8'(1) << wide[3 * field +: 3];
+
+    for (int position = 0; position < CELLS; position++) begin
+      address        = (FIELDS * 3)'(position);
+      bits[position] = 1'b1;
+      for (int field = 0; field < FIELDS; field++)
+        bits[position] = bits[position] & lines[field][address[3 * field +: 3]];
+    end
+
+    return bits;
+  endfunction
+
   // Free state
-  // An allocated cell leaves the bitmap one cycle after its allocation,
-  // which keeps the late allocate signal off the 512 bitmap flops. The
-  // cleared register names it in the meantime.
+  // A released cell enters the bitmap and the count at the end of R2. An
+  // allocated cell leaves the count at the end of A1 but the bitmap one
+  // cycle later, which keeps the late allocate signal off the bitmap flops.
+  // The cleared register names it in the meantime.
   logic [CELLS-1:0]       bitmap;
-  logic                   released;
-  logic [INDEX_WIDTH-1:0] released_index;
   logic                   cleared;
   logic [INDEX_WIDTH-1:0] cleared_index;
 
@@ -59,25 +83,28 @@ module pbuf_free_map #(
   logic [CELLS-1:0]       clear_bit;
   logic [CELLS-1:0]       candidates;
 
-  assign first_free_bit = CELLS'(1) << first_free;
-  assign release_bit    = release_valid ? CELLS'(1) << release_index : '0;
-  assign clear_bit      = cleared ? CELLS'(1) << cleared_index : '0;
+  assign first_free_bit = decode(first_free);
+  assign release_bit    = release_valid ? decode(release_index) : '0;
+  assign clear_bit      = cleared ? decode(cleared_index) : '0;
   assign candidates     = bitmap & ~first_free_bit & ~clear_bit;
 
   // Next count
   logic [COUNT_WIDTH-1:0] count_kept;
   logic [COUNT_WIDTH-1:0] count_allocated;
-  logic                   zero_kept;
   logic                   zero_allocated;
 
-  assign count_kept      = released ? free_count + COUNT_WIDTH'(1) : free_count;
-  assign count_allocated = released ? free_count : free_count - COUNT_WIDTH'(1);
-  assign zero_kept       = free_zero && !released;
-  assign zero_allocated  = free_count == COUNT_WIDTH'(1) && !released;
-  assign free_zero_kept  = zero_kept;
+  assign count_kept      = release_valid ? free_count + COUNT_WIDTH'(1) : free_count;
+  assign count_allocated = release_valid ? free_count : free_count - COUNT_WIDTH'(1);
+  assign free_zero_kept  = free_zero && !release_valid;
+  assign zero_allocated  = free_count == COUNT_WIDTH'(1) && !release_valid;
 
-  // Next index
+  // Index kept without an allocation
+  // The index stays while the count is not zero. An empty store takes the
+  // cell released in this cycle.
+  logic [INDEX_WIDTH-1:0] index_kept;
   logic [INDEX_WIDTH-1:0] index_next;
+
+  assign index_kept = free_zero ? release_index : first_free;
 
   if (SPACED) begin : g_spaced
     // Two-stage search
@@ -85,15 +112,17 @@ module pbuf_free_map #(
     // alternates. The search therefore runs over two cycles: the first
     // registers the lowest candidate of each group, and the second picks a
     // group while the index just allocated may not be used. The index is
-    // then some free cell, not always the lowest.
+    // some free cell, not always the lowest.
     localparam int GROUP_CELLS = 1 << GROUP_WIDTH;
     localparam int GROUPS      = CELLS / GROUP_CELLS;
     localparam int UPPER_WIDTH = INDEX_WIDTH - GROUP_WIDTH;
 
-    logic [GROUPS-1:0]            group_any;
-    logic [GROUP_WIDTH-1:0]       group_index [GROUPS];
-    logic [GROUPS-1:0]            group_any_next;
-    logic [GROUP_WIDTH-1:0]       group_index_next [GROUPS];
+    logic [GROUPS-1:0]      group_any;
+    logic [GROUP_WIDTH-1:0] group_index      [GROUPS];
+    logic [GROUPS-1:0]      group_any_next;
+    logic [GROUP_WIDTH-1:0] group_index_next [GROUPS];
+    logic                   released_last;
+    logic [INDEX_WIDTH-1:0] released_last_index;
 
     always_comb
       for (int group = 0; group < GROUPS; group++) begin
@@ -102,9 +131,16 @@ module pbuf_free_map #(
       end
 
     always_ff @(posedge clk) begin
-      group_any   <= group_any_next;
-      group_index <= group_index_next;
+      group_any           <= group_any_next;
+      group_index         <= group_index_next;
+      released_last_index <= release_index;
     end
+
+    always_ff @(posedge clk)
+      if (rst[0])
+        released_last <= 1'b0;
+      else
+        released_last <= release_valid;
 
     // Second stage
     logic [UPPER_WIDTH-1:0] found_group;
@@ -116,25 +152,25 @@ module pbuf_free_map #(
     assign found_index = {found_group, group_index[found_group]};
 
     // Choice
-    // After an allocation the search result is used, or the cell released
-    // in the last cycle when the search found none. Otherwise the index is
-    // kept while the count is not zero.
+    // After an allocation the search result is used. A cell released in
+    // the search cycle or in this one is missing from it, and is taken when
+    // the search found none.
     always_comb
-      if (cleared)
-        index_next = found ? found_index : released_index;
+      if (!cleared)
+        index_next = index_kept;
+      else if (found)
+        index_next = found_index;
+      else if (released_last)
+        index_next = released_last_index;
       else
-        index_next = free_zero ? released_index : first_free;
+        index_next = release_index;
   end else begin : g_exact
     // One-cycle search
     // This store may be allocated in every cycle, so both outcomes of the
     // allocation are prepared and the late allocate signal selects.
     logic [INDEX_WIDTH-1:0] index_allocated;
-    logic [INDEX_WIDTH-1:0] index_kept;
-    logic                   released_lower;
 
-    assign index_allocated = lowest_index(candidates, INDEX_WIDTH);
-    assign released_lower  = released && (free_zero || released_index < first_free);
-    assign index_kept      = released_lower ? released_index : first_free;
+    assign index_allocated = |candidates ? lowest_index(candidates, INDEX_WIDTH) : release_index;
     assign index_next      = allocate ? index_allocated : index_kept;
   end
 
@@ -157,22 +193,18 @@ module pbuf_free_map #(
   // Count and index
   always_ff @(posedge clk)
     if (rst[0]) begin
-      released   <= 1'b0;
       cleared    <= 1'b0;
       free_count <= COUNT_WIDTH'(CELLS);
       free_zero  <= 1'b0;
       first_free <= '0;
     end else begin
-      released   <= release_valid;
       cleared    <= allocate;
       free_count <= allocate ? count_allocated : count_kept;
-      free_zero  <= allocate ? zero_allocated : zero_kept;
+      free_zero  <= allocate ? zero_allocated : free_zero_kept;
       first_free <= index_next;
     end
 
-  always_ff @(posedge clk) begin
-    released_index <= release_index;
-    cleared_index  <= first_free;
-  end
+  always_ff @(posedge clk)
+    cleared_index <= first_free;
 
 endmodule

@@ -21,6 +21,8 @@ package pbuf_pkg;
   localparam int INDEX_WIDTH         = 9;
   localparam int OVERFLOW_WIDTH      = 6;
   localparam int ROW_WIDTH           = 8;
+  localparam int SELECT_COPIES       = 8;
+  localparam int SELECT_WIDTH        = DATA_WIDTH / SELECT_COPIES;
 
   // Cell id fields
   localparam int ID_WIDTH            = 11;

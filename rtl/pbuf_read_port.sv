@@ -28,6 +28,8 @@ module pbuf_read_port
   input  logic [PORT_WIDTH-1:0]  r1_port,
   input  logic [CLASS_WIDTH-1:0] r1_class,
   output logic                   r1_valid,
+  output logic                   r2_valid,
+  output logic [ID_WIDTH-1:0]    r2_id,
   output logic [PORTS-1:0]       credit_available,
   output logic [PORTS-1:0]       credit_error,
 
@@ -86,15 +88,12 @@ module pbuf_read_port
   assign credit_available = credit_nonzero | credit_pulse;
 
   // Pipeline control
-  logic                   r2_valid;
   logic                   r3_valid;
   logic [PORT_WIDTH-1:0]  r2_port;
   logic [CLASS_WIDTH-1:0] r2_class;
   logic                   r2_sop;
   logic                   r2_single;
   logic                   r2_tail_eop;
-  logic                   r2_overflow;
-  logic                   r2_half;
   logic                   r2_eop;
   logic [PORT_WIDTH-1:0]  r3_port;
   logic [CLASS_WIDTH-1:0] r3_class;
@@ -118,8 +117,7 @@ module pbuf_read_port
     r2_sop      <= r1_sop;
     r2_single   <= r1_single;
     r2_tail_eop <= r1_tail_eop;
-    r2_overflow <= r1_id[ID_OVERFLOW];
-    r2_half     <= r1_id[ID_HALF];
+    r2_id       <= r1_id;
 
     r3_port     <= r2_port;
     r3_class    <= r2_class;
@@ -137,15 +135,26 @@ module pbuf_read_port
   assign head_successor_sop = successor_eop;
 
   // Read multiplexer
+  // The one-hot selects are registered once for every 64 data bits, so no
+  // select drives more than 64 multiplexer bits. Synthesis keeps each copy.
+  (* keep *) logic [SELECT_COPIES-1:0] select_half0;
+  (* keep *) logic [SELECT_COPIES-1:0] select_half1;
+  (* keep *) logic [SELECT_COPIES-1:0] select_overflow;
+
+  always_ff @(posedge clk) begin
+    select_half0    <= {SELECT_COPIES{!r1_id[ID_OVERFLOW] && !r1_id[ID_HALF]}};
+    select_half1    <= {SELECT_COPIES{!r1_id[ID_OVERFLOW] && r1_id[ID_HALF]}};
+    select_overflow <= {SELECT_COPIES{r1_id[ID_OVERFLOW]}};
+  end
+
   logic [DATA_WIDTH-1:0] r2_data;
 
   always_comb
-    if (r2_overflow)
-      r2_data = overflow_data;
-    else if (r2_half)
-      r2_data = half1_data;
-    else
-      r2_data = half0_data;
+    for (int copy = 0; copy < SELECT_COPIES; copy++)
+      r2_data[copy * SELECT_WIDTH +: SELECT_WIDTH] =
+          ({SELECT_WIDTH{select_half0[copy]}} & half0_data[copy * SELECT_WIDTH +: SELECT_WIDTH])
+        | ({SELECT_WIDTH{select_half1[copy]}} & half1_data[copy * SELECT_WIDTH +: SELECT_WIDTH])
+        | ({SELECT_WIDTH{select_overflow[copy]}} & overflow_data[copy * SELECT_WIDTH +: SELECT_WIDTH]);
 
   // Output sideband
   always_ff @(posedge clk)
