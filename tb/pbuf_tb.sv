@@ -270,6 +270,7 @@ module pbuf_tb;
   int           cov_close_tail;
   int           cov_ovf_stored;
   int           cov_ovf_conflict;
+  bit           conflict_queues [MAX_QUEUES];
   int           cov_ovf_full;
   int           cov_halves_full;
   int           cov_link_same_queue;
@@ -453,7 +454,7 @@ module pbuf_tb;
     return 0;
   endfunction
 
-  function automatic bit queue_eligible(int q, bit overflow_busy, inout bit conflict);
+  function automatic bit queue_eligible(int q, bit overflow_busy);
     int    port;
     cell_t head;
     if (cells_in(q) == 0)
@@ -468,12 +469,16 @@ module pbuf_tb;
     head = cell_at(q, 0);
     if (int'(head.store) == int'(phase))
       return 1;
-    if (head.store == 2'(STORE_OVERFLOW)) begin
-      if (!overflow_busy)
-        return 1;
-      conflict = 1;
-    end
-    return 0;
+    return head.store == 2'(STORE_OVERFLOW) && !overflow_busy;
+  endfunction
+
+  // Highest class, then round robin over ports
+  function automatic int select_pick(bit overflow_busy);
+    for (int c = classes - 1; c >= 0; c--)
+      for (int k = 0; k < PORTS; k++)
+        if (queue_eligible(((round_robin + k) % PORTS) * classes + c, overflow_busy))
+          return ((round_robin + k) % PORTS) * classes + c;
+    return -1;
   endfunction
 
   // One core cycle outside reset
@@ -482,7 +487,6 @@ module pbuf_tb;
     bit    credit_next;
     bit    a1_valid;
     bit    overflow_busy;
-    bit    conflict;
     int    pick_q;
     int    pick_port;
     cell_t head;
@@ -502,18 +506,15 @@ module pbuf_tb;
 
     // Pick
     overflow_busy = a1_valid && (free_count[int'(turn)] == 0);
-    conflict      = 0;
-    pick_q        = -1;
-    for (int c = classes - 1; c >= 0 && pick_q < 0; c--)
-      for (int k = 0; k < PORTS && pick_q < 0; k++)
-        if (queue_eligible(((round_robin + k) % PORTS) * classes + c, overflow_busy, conflict))
-          pick_q = ((round_robin + k) % PORTS) * classes + c;
-    if (pick_q < 0 || conflict) begin
-      for (int q = 0; q < queues; q++)
-        void'(queue_eligible(q, overflow_busy, conflict));
+    pick_q        = select_pick(overflow_busy);
+    if (overflow_busy) begin
+      int unblocked;
+      unblocked = select_pick(0);
+      if (unblocked != pick_q) begin
+        cov_ovf_conflict++;
+        conflict_queues[unblocked] = 1;
+      end
     end
-    if (conflict)
-      cov_ovf_conflict++;
 
     // Write port decision from the state at the start of the cycle
     a1_q           = -1;
@@ -1131,7 +1132,9 @@ module pbuf_tb;
     result_resp[id]      = 2'b11;
   endfunction
 
-  // Drives the AXI4-Lite inputs and reg_rst_n for the next reg_clk cycle
+  // Drives the AXI4-Lite inputs and reg_rst_n for the next reg_clk cycle.
+  // An address or data word changes once its handshake is done, as the
+  // protocol allows, so the slave must hold its own copy.
   function automatic void master_step();
     bit pin_next_low;
     pin_next_low = (reg_reset_left > 0);
@@ -1163,6 +1166,7 @@ module pbuf_tb;
       // Read channel
       if (master_read_state == MASTER_ADDR && s_arvalid && s_arready) begin
         s_axil_arvalid <= 0;
+        s_axil_araddr  <= 12'(random_below(1 << 12));
         master_read_state = MASTER_DATA;
         result_handshake[int'(master_read.id)] = cycle;
         master_read_wait = int'(master_read.delay_a);
@@ -1192,6 +1196,7 @@ module pbuf_tb;
           master_aw_on   = 0;
           master_aw_sent = 1;
           s_axil_awvalid <= 0;
+          s_axil_awaddr  <= 12'(random_below(1 << 12));
           result_handshake[int'(master_write.id)] = cycle;
         end else if (!master_aw_on && !master_aw_sent) begin
           if (master_aw_wait > 0)
@@ -1205,6 +1210,8 @@ module pbuf_tb;
           master_w_on   = 0;
           master_w_sent = 1;
           s_axil_wvalid <= 0;
+          s_axil_wdata  <= 32'(random_below(1 << 30)) ^ 32'hA5A5_0000;
+          s_axil_wstrb  <= 4'(random_below(16));
         end else if (!master_w_on && !master_w_sent) begin
           if (master_w_wait > 0)
             master_w_wait--;
@@ -1496,6 +1503,14 @@ module pbuf_tb;
   // Engine: one step per core_clk edge
   // -------------------------------------------------------------------------
 
+  function automatic int conflict_queue_count();
+    int count;
+    count = 0;
+    for (int q = 0; q < MAX_QUEUES; q++)
+      count += int'(conflict_queues[q]);
+    return count;
+  endfunction
+
   task automatic finish_run();
     if (finished)
       return;
@@ -1503,8 +1518,8 @@ module pbuf_tb;
     $display("coverage: arrivals after an emptying pick %0d/%0d/%0d/%0d, first cell at last pick %0d, tail closed %0d",
              cov_after_empty[0], cov_after_empty[1], cov_after_empty[2], cov_after_empty[3],
              cov_first_at_only_pick, cov_close_tail);
-    $display("coverage: overflow cells %0d, overflow conflicts %0d, overflow full %0d, halves full %0d cycles",
-             cov_ovf_stored, cov_ovf_conflict, cov_ovf_full, cov_halves_full);
+    $display("coverage: overflow cells %0d, decisive overflow conflicts %0d over %0d queues, overflow full %0d, halves full %0d cycles",
+             cov_ovf_stored, cov_ovf_conflict, conflict_queue_count(), cov_ovf_full, cov_halves_full);
     $display("coverage: link word shared %0d/%0d, reuse at P+3 %0d, credit meets pick %0d, pick after idle %0d",
              cov_link_same_queue, cov_link_other_queue, cov_reuse_p3, cov_credit_meet, cov_idle_gap);
     $display("coverage: threshold at write %0d, after write %0d, read and write on one edge %0d",
@@ -2123,8 +2138,45 @@ module pbuf_tb;
   // Overflow store and incast
   // -------------------------------------------------------------------------
 
+  // Fills both halves with single cells of the filler ports, whose egress
+  // credits are held, then places one cell of each class of every test port
+  // in the overflow store. Cells of an invalid class keep the overflow store
+  // busy in three cycles out of four, so each overflow head in turn is the
+  // pick that the conflict rule refuses.
+  task automatic conflict_round(bit [3:0] filler_ports);
+    int start;
+    int base;
+    start = cycle;
+    clear_active();
+    for (int p = 0; p < PORTS; p++)
+      if (filler_ports[p]) begin
+        egress_hold[p]      = 1;
+        active[p * classes] = 1;
+      end
+    packet_min = 1;
+    packet_max = 1;
+    generator  = GEN_RANDOM;
+    while (!(free_count[0] == 0 && free_count[1] == 0) && cycle - start < 2500)
+      @(negedge core_clk);
+    generator = GEN_OFF;
+    wait_cycles(8);
+    for (int p = 0; p < PORTS; p++)
+      if (!filler_ports[p]) begin
+        base = cycle + 4;
+        for (int c = 0; c < classes; c++)
+          void'(order_cell(p, c, 1, 1, base + c, 0));
+        for (int k = classes; k < 6 * classes; k++)
+          if (k % 4 != 3)
+            void'(order_cell(p, classes, 1, 1, base + k, 0));
+        wait_until_cycle(base + 6 * classes + 8);
+      end
+    for (int p = 0; p < PORTS; p++)
+      egress_hold[p] = 0;
+    wait_idle(4000);
+  endtask
+
   task automatic test_overflow();
-    start_run(12000);
+    start_run(20000);
     egress_delay     = 6;
     crossbar_delay   = 2;
     packet_min       = 1;
@@ -2155,12 +2207,16 @@ module pbuf_tb;
     generator = GEN_OFF;
     close_open_packets();
     wait_idle(4000);
+
+    // Overflow conflicts on every queue
+    conflict_round(4'b1100);
+    conflict_round(4'b0011);
     background_reads = 0;
     wait_master_idle();
     check_no_loss();
     check_idle_credits();
     require(cov_ovf_stored > OVF_CELLS, "overflow store in use");
-    require(cov_ovf_conflict > 0, "overflow conflict rule");
+    require(conflict_queue_count() == queues, "overflow conflict rule deciding the pick of every queue");
     require(cov_ovf_full > 0, "overflow store full");
     require(cov_halves_full > 0, "both halves full");
   endtask
@@ -2829,6 +2885,7 @@ module pbuf_tb;
     cells_lost           = 0;
     for (int q = 0; q < MAX_QUEUES; q++) begin
       thresholds[q]       = THRESHOLD_RESET;
+      conflict_queues[q]  = 0;
       thr_change_cycle[q] = -10;
       last_first_cycle[q] = -10;
       packet_left[q]      = 0;
