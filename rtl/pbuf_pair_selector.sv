@@ -53,8 +53,14 @@ module pbuf_pair_selector
         pointer <= {pick_port[PORTS-2:0], pick_port[PORTS-1]};
     end
 
+  // Loop structure
+  // The signals marked keep are cut points for logic synthesis. They hold
+  // the arbitration to a tree of the depth written here, because an area
+  // driven mapping otherwise folds the class search and the round robin
+  // into long chains.
+
   // Eligibility
-  logic [CLASSES-1:0][PORTS-1:0] eligible;
+  (* keep *) logic [CLASSES-1:0][PORTS-1:0] eligible;
 
   always_comb
     for (int port = 0; port < PORTS; port++)
@@ -64,17 +70,19 @@ module pbuf_pair_selector
                                         || (ready_overflow[port * CLASSES + class_index] && overflow_free));
 
   // Highest class
-  logic [CLASSES-1:0] class_any;
-  logic [CLASSES-1:0] class_win;
+  logic [CLASSES-1:0]            class_any;
+  logic [CLASSES-1:0]            class_higher;
+  (* keep *) logic [CLASSES-1:0] class_win;
 
   always_comb begin
     for (int class_index = 0; class_index < CLASSES; class_index++)
       class_any[class_index] = |eligible[class_index];
 
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      class_win[class_index] = class_any[class_index];
+      class_higher[class_index] = 1'b0;
       for (int higher = class_index + 1; higher < CLASSES; higher++)
-        class_win[class_index] = class_win[class_index] & !class_any[higher];
+        class_higher[class_index] = class_higher[class_index] | class_any[higher];
+      class_win[class_index] = class_any[class_index] & !class_higher[class_index];
     end
   end
 
@@ -82,7 +90,7 @@ module pbuf_pair_selector
   // Every class resolves its ports in parallel with the class search, and
   // the class winner selects one result. Another key bit below the class
   // therefore adds one level to the class search only.
-  logic [CLASSES-1:0][PORTS-1:0] port_first;
+  (* keep *) logic [CLASSES-1:0][PORTS-1:0] port_first;
 
   always_comb
     for (int class_index = 0; class_index < CLASSES; class_index++)
@@ -101,16 +109,21 @@ module pbuf_pair_selector
       end
 
   // Pick
+  (* keep *) logic [QUEUES-1:0] pick_cut;
+  (* keep *) logic [PORTS-1:0]  pick_port_cut;
+
   always_comb begin
     for (int port = 0; port < PORTS; port++)
       for (int class_index = 0; class_index < CLASSES; class_index++)
-        pick[port * CLASSES + class_index] = class_win[class_index] & port_first[class_index][port];
-
-    pick_valid = |class_any;
+        pick_cut[port * CLASSES + class_index] = class_win[class_index] & port_first[class_index][port];
 
     for (int port = 0; port < PORTS; port++)
-      pick_port[port] = |pick[port * CLASSES +: CLASSES];
+      pick_port_cut[port] = |pick_cut[port * CLASSES +: CLASSES];
   end
+
+  assign pick       = pick_cut;
+  assign pick_port  = pick_port_cut;
+  assign pick_valid = |class_any;
 
   // Departure queue
   always_comb begin

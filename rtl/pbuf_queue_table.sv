@@ -120,8 +120,10 @@ module pbuf_queue_table
                        && head_update_class == CLASS_WIDTH'(CLASS_INDEX);
 
     // Count
-    logic [COUNT_WIDTH-1:0] count_kept;
-    logic [COUNT_WIDTH-1:0] count_picked;
+    // The outcomes with and without a pick are kept apart as cut points
+    // for logic synthesis, so the pick only selects between them.
+    (* keep *) logic [COUNT_WIDTH-1:0] count_kept;
+    (* keep *) logic [COUNT_WIDTH-1:0] count_picked;
 
     assign count_kept   = arrival ? count[queue] + COUNT_WIDTH'(1) : count[queue];
     assign count_picked = arrival ? count[queue] : count[queue] - COUNT_WIDTH'(1);
@@ -129,11 +131,17 @@ module pbuf_queue_table
     // Readiness without a pick
     // A pick this cycle clears both ready bits, and the registered pick
     // clears them in the cycle after.
-    logic head_ready_half;
-    logic head_overflow;
-    logic filled;
+    logic            head_ready_half;
+    logic            head_overflow;
+    (* keep *) logic filled;
+    (* keep *) logic nonempty_picked;
+    (* keep *) logic ready_half_kept;
+    (* keep *) logic ready_overflow_kept;
+    (* keep *) logic pending_picked;
 
-    assign filled = arrival || nonempty[queue];
+    assign filled          = arrival || nonempty[queue];
+    assign nonempty_picked = arrival || !single[queue];
+    assign pending_picked  = arrival && single[queue];
 
     always_comb
       if (arrival_head) begin
@@ -146,6 +154,9 @@ module pbuf_queue_table
         head_ready_half = !head[queue][ID_OVERFLOW] && (head[queue][ID_HALF] != phase);
         head_overflow   = head[queue][ID_OVERFLOW];
       end
+
+    assign ready_half_kept     = !picked_last[queue] && filled && head_ready_half;
+    assign ready_overflow_kept = !picked_last[queue] && filled && head_overflow;
 
     // Control state
     always_ff @(posedge clk)
@@ -160,11 +171,11 @@ module pbuf_queue_table
         dropping[queue]       <= 1'b0;
       end else begin
         count[queue]          <= pick[queue] ? count_picked : count_kept;
-        nonempty[queue]       <= pick[queue] ? (arrival || !single[queue]) : filled;
+        nonempty[queue]       <= pick[queue] ? nonempty_picked : filled;
         picked_last[queue]    <= pick[queue];
-        head_pending[queue]   <= pick[queue] && arrival && single[queue];
-        ready_half[queue]     <= !pick[queue] && !picked_last[queue] && filled && head_ready_half;
-        ready_overflow[queue] <= !pick[queue] && !picked_last[queue] && filled && head_overflow;
+        head_pending[queue]   <= pick[queue] && pending_picked;
+        ready_half[queue]     <= !pick[queue] && ready_half_kept;
+        ready_overflow[queue] <= !pick[queue] && ready_overflow_kept;
 
         if (selected && (arrival_sop || open[queue])) begin
           open[queue]     <= !arrival_eop;
@@ -218,7 +229,10 @@ module pbuf_queue_table
   // Picked queue select
   // The pick of the last cycle selects here. The head of a picked queue
   // does not change in the cycle after its pick, and the count and tail
-  // flag are taken from their copies of that cycle.
+  // flag are taken from their copies of that cycle. The head multiplexer
+  // is cut per port, so it is built as a tree.
+  (* keep *) logic [ID_WIDTH-1:0] port_head [PORTS];
+
   always_comb begin
     r1_sop      = |(picked_last & head_sop);
     r1_single   = |(picked_last & single_last);
@@ -227,8 +241,14 @@ module pbuf_queue_table
     r1_port     = '0;
     r1_class    = '0;
 
+    for (int port = 0; port < PORTS; port++) begin
+      port_head[port] = '0;
+      for (int class_index = 0; class_index < CLASSES; class_index++)
+        port_head[port] = port_head[port] | ({ID_WIDTH{picked_last[port * CLASSES + class_index]}} & head[port * CLASSES + class_index]);
+      r1_id = r1_id | port_head[port];
+    end
+
     for (int queue = 0; queue < QUEUES; queue++) begin
-      r1_id    = r1_id | ({ID_WIDTH{picked_last[queue]}} & head[queue]);
       r1_port  = r1_port | ({PORT_WIDTH{picked_last[queue]}} & PORT_WIDTH'(queue / CLASSES));
       r1_class = r1_class | ({CLASS_WIDTH{picked_last[queue]}} & CLASS_WIDTH'(queue % CLASSES));
     end

@@ -60,15 +60,23 @@ module pbuf_read_port
       credit_pulse <= eg_credit;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_credit
-    logic                    full;
-    logic                    last;
-    logic [CREDIT_WIDTH-1:0] count_up;
-    logic [CREDIT_WIDTH-1:0] count_down;
+    logic full;
+    logic last;
 
-    assign full       = credit_count[port] == CREDIT_WIDTH'(EGRESS_CREDITS);
-    assign last       = credit_count[port] == CREDIT_WIDTH'(1);
-    assign count_up   = full ? credit_count[port] : credit_count[port] + CREDIT_WIDTH'(1);
-    assign count_down = credit_count[port] - CREDIT_WIDTH'(1);
+    assign full = credit_count[port] == CREDIT_WIDTH'(EGRESS_CREDITS);
+    assign last = credit_count[port] == CREDIT_WIDTH'(1);
+
+    // Both outcomes of the pick are prepared from registered state and
+    // kept apart, so the pick only selects.
+    (* keep *) logic [CREDIT_WIDTH-1:0] count_picked;
+    (* keep *) logic [CREDIT_WIDTH-1:0] count_kept;
+    (* keep *) logic                    nonzero_picked;
+    (* keep *) logic                    nonzero_kept;
+
+    assign count_picked   = credit_pulse[port] ? credit_count[port] : credit_count[port] - CREDIT_WIDTH'(1);
+    assign count_kept     = (credit_pulse[port] && !full) ? credit_count[port] + CREDIT_WIDTH'(1) : credit_count[port];
+    assign nonzero_picked = credit_pulse[port] ? credit_nonzero[port] : !last;
+    assign nonzero_kept   = credit_pulse[port] || credit_nonzero[port];
 
     assign credit_error[port] = credit_pulse[port] && full && !pick_port[port];
 
@@ -76,12 +84,9 @@ module pbuf_read_port
       if (rst) begin
         credit_count[port]   <= CREDIT_WIDTH'(EGRESS_CREDITS);
         credit_nonzero[port] <= 1'b1;
-      end else if (pick_port[port] && !credit_pulse[port]) begin
-        credit_count[port]   <= count_down;
-        credit_nonzero[port] <= !last;
-      end else if (credit_pulse[port] && !pick_port[port]) begin
-        credit_count[port]   <= count_up;
-        credit_nonzero[port] <= 1'b1;
+      end else begin
+        credit_count[port]   <= pick_port[port] ? count_picked : count_kept;
+        credit_nonzero[port] <= pick_port[port] ? nonzero_picked : nonzero_kept;
       end
   end
 
