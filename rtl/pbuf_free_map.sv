@@ -29,18 +29,21 @@ module pbuf_free_map #(
   // The tree pairs neighbours level by level, so the depth grows with the
   // index width rather than with the number of bits.
   function automatic logic [INDEX_WIDTH-1:0] lowest_index(input logic [CELLS-1:0] bits, input int width);
-    logic [CELLS-1:0]                  any;
-    logic [CELLS-1:0][INDEX_WIDTH-1:0] index;
+    logic [CELLS-1:0]             any;
+    logic [CELLS*INDEX_WIDTH-1:0] index;
 
     any   = bits;
     index = '0;
     for (int level = 0; level < width; level++)
       for (int node = 0; node < (1 << (width - level - 1)); node++) begin
-        index[node] = any[2 * node] ? index[2 * node] : (index[2 * node + 1] | INDEX_WIDTH'(1 << level));
-        any[node]   = any[2 * node] | any[2 * node + 1];
+        if (any[2 * node])
+          index[node * INDEX_WIDTH +: INDEX_WIDTH] = index[2 * node * INDEX_WIDTH +: INDEX_WIDTH];
+        else
+          index[node * INDEX_WIDTH +: INDEX_WIDTH] = index[(2 * node + 1) * INDEX_WIDTH +: INDEX_WIDTH] | INDEX_WIDTH'(1 << level);
+        any[node] = any[2 * node] | any[2 * node + 1];
       end
 
-    return index[0];
+    return index[INDEX_WIDTH-1:0];
   endfunction
 
   // One-hot decode
@@ -49,20 +52,21 @@ module pbuf_free_map #(
   localparam int FIELDS = (INDEX_WIDTH + 2) / 3;
 
   function automatic logic [CELLS-1:0] decode(input logic [INDEX_WIDTH-1:0] index);
-    logic [FIELDS-1:0][7:0] lines;
-    logic [FIELDS*3-1:0]    wide;
-    logic [CELLS-1:0]       bits;
-    logic [FIELDS*3-1:0]    address;
+    logic [FIELDS*8-1:0] lines;
+    logic [FIELDS*3-1:0] wide;
+    logic [FIELDS*3-1:0] address;
+    logic [CELLS-1:0]    bits;
 
-    wide = (FIELDS * 3)'(index);
+    wide  = (FIELDS * 3)'(index);
+    lines = '0;
     for (int field = 0; field < FIELDS; field++)
-      lines[field] = 8'(1) << wide[3 * field +: 3];
+      lines = lines | ((FIELDS * 8)'(1) << (8 * field + int'(3'(wide >> (3 * field)))));
 
     for (int position = 0; position < CELLS; position++) begin
       address        = (FIELDS * 3)'(position);
       bits[position] = 1'b1;
       for (int field = 0; field < FIELDS; field++)
-        bits[position] = bits[position] & lines[field][address[3 * field +: 3]];
+        bits[position] = bits[position] & lines[8 * field + int'(3'(address >> (3 * field)))];
     end
 
     return bits;
@@ -117,18 +121,20 @@ module pbuf_free_map #(
     localparam int GROUPS      = CELLS / GROUP_CELLS;
     localparam int UPPER_WIDTH = INDEX_WIDTH - GROUP_WIDTH;
 
-    logic [GROUPS-1:0]      group_any;
-    logic [GROUP_WIDTH-1:0] group_index      [GROUPS];
-    logic [GROUPS-1:0]      group_any_next;
-    logic [GROUP_WIDTH-1:0] group_index_next [GROUPS];
-    logic                   released_last;
-    logic [INDEX_WIDTH-1:0] released_last_index;
+    logic [GROUPS-1:0]             group_any;
+    logic [GROUPS*GROUP_WIDTH-1:0] group_index;
+    logic [GROUPS-1:0]             group_any_next;
+    logic [GROUPS*GROUP_WIDTH-1:0] group_index_next;
+    logic                          released_last;
+    logic [INDEX_WIDTH-1:0]        released_last_index;
 
-    always_comb
-      for (int group = 0; group < GROUPS; group++) begin
-        group_any_next[group]   = |candidates[group * GROUP_CELLS +: GROUP_CELLS];
-        group_index_next[group] = GROUP_WIDTH'(lowest_index(CELLS'(candidates[group * GROUP_CELLS +: GROUP_CELLS]), GROUP_WIDTH));
-      end
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      localparam int LOW = group * GROUP_CELLS;
+
+      assign group_any_next[group] = |candidates[LOW +: GROUP_CELLS];
+      assign group_index_next[group * GROUP_WIDTH +: GROUP_WIDTH] =
+          GROUP_WIDTH'(lowest_index(CELLS'(candidates[LOW +: GROUP_CELLS]), GROUP_WIDTH));
+    end
 
     always_ff @(posedge clk) begin
       group_any           <= group_any_next;
@@ -149,7 +155,7 @@ module pbuf_free_map #(
 
     assign found       = |group_any;
     assign found_group = UPPER_WIDTH'(lowest_index(CELLS'(group_any), UPPER_WIDTH));
-    assign found_index = {found_group, group_index[found_group]};
+    assign found_index = {found_group, GROUP_WIDTH'(group_index >> (GROUP_WIDTH * found_group))};
 
     // Choice
     // After an allocation the search result is used. A cell released in

@@ -30,6 +30,10 @@ module pbuf_pair_selector
   output logic [QUEUE_WIDTH-1:0] pick_queue
 );
 
+  // Signals marked keep are cut points for logic synthesis. They hold the
+  // arbitration to the tree written here, which area-driven mapping would
+  // otherwise fold into long chains.
+
   // Registered terms
   // Each port term folds the credit test and the last-port rule into one
   // flop. A port picked this cycle is excluded next cycle whatever its
@@ -53,72 +57,77 @@ module pbuf_pair_selector
         pointer <= {pick_port[PORTS-2:0], pick_port[PORTS-1]};
     end
 
-  // Loop structure
-  // The signals marked keep are cut points for logic synthesis. They hold
-  // the arbitration to a tree of the depth written here, because an area
-  // driven mapping otherwise folds the class search and the round robin
-  // into long chains.
-
   // Eligibility
-  (* keep *) logic [CLASSES-1:0][PORTS-1:0] eligible;
+  (* keep *) logic [QUEUES-1:0] eligible;
 
-  always_comb
-    for (int port = 0; port < PORTS; port++)
-      for (int class_index = 0; class_index < CLASSES; class_index++)
-        eligible[class_index][port] = port_ok[port]
-                                    && (ready_half[port * CLASSES + class_index]
-                                        || (ready_overflow[port * CLASSES + class_index] && overflow_free));
-
-  // Highest class
-  logic [CLASSES-1:0]            class_any;
-  logic [CLASSES-1:0]            class_higher;
-  (* keep *) logic [CLASSES-1:0] class_win;
-
-  always_comb begin
-    for (int class_index = 0; class_index < CLASSES; class_index++)
-      class_any[class_index] = |eligible[class_index];
-
-    for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      class_higher[class_index] = 1'b0;
-      for (int higher = class_index + 1; higher < CLASSES; higher++)
-        class_higher[class_index] = class_higher[class_index] | class_any[higher];
-      class_win[class_index] = class_any[class_index] & !class_higher[class_index];
-    end
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
+    assign eligible[queue] = port_ok[queue / CLASSES]
+                          && (ready_half[queue] || (ready_overflow[queue] && overflow_free));
   end
 
-  // Round robin within each class
+  // Ports passed over by the round robin
+  // A port wins its class when the pointer stands on it, or on an earlier
+  // port in the rotation and no port in between is eligible.
+  function automatic logic [PORTS-1:0] ports_between(input int start, input int distance);
+    logic [PORTS-1:0] mask;
+
+    mask = '0;
+    for (int step = 0; step < distance; step++)
+      mask[(start + step) % PORTS] = 1'b1;
+
+    return mask;
+  endfunction
+
+  // Class search and round robin
   // Every class resolves its ports in parallel with the class search, and
   // the class winner selects one result. Another key bit below the class
   // therefore adds one level to the class search only.
-  (* keep *) logic [CLASSES-1:0][PORTS-1:0] port_first;
+  logic [CLASSES-1:0]            class_any;
+  (* keep *) logic [CLASSES-1:0] class_win;
+  (* keep *) logic [QUEUES-1:0]  port_first;
 
-  always_comb
-    for (int class_index = 0; class_index < CLASSES; class_index++)
-      for (int port = 0; port < PORTS; port++) begin
-        logic passed;
-        logic reached;
+  for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_class
+    logic [PORTS-1:0] ports;
+    logic             class_higher;
 
-        passed  = 1'b1;
-        reached = 1'b0;
-        for (int distance = 0; distance < PORTS; distance++) begin
-          reached = reached | (pointer[(port + PORTS - distance) % PORTS] & passed);
-          passed  = passed & !eligible[class_index][(port + PORTS - distance - 1) % PORTS];
-        end
+    for (genvar port = 0; port < PORTS; port++) begin : g_member
+      assign ports[port] = eligible[port * CLASSES + class_index];
+    end
 
-        port_first[class_index][port] = eligible[class_index][port] & reached;
+    assign class_any[class_index] = |ports;
+
+    if (class_index == CLASSES - 1) begin : g_top
+      assign class_higher = 1'b0;
+    end else begin : g_lower
+      assign class_higher = |class_any[CLASSES-1:class_index+1];
+    end
+
+    assign class_win[class_index] = class_any[class_index] && !class_higher;
+
+    for (genvar port = 0; port < PORTS; port++) begin : g_port
+      logic [PORTS-1:0] reached;
+
+      for (genvar distance = 0; distance < PORTS; distance++) begin : g_distance
+        localparam int               START   = (port + PORTS - distance) % PORTS;
+        localparam logic [PORTS-1:0] SKIPPED = ports_between(START, distance);
+
+        assign reached[distance] = pointer[START] && !(|(ports & SKIPPED));
       end
+
+      assign port_first[port * CLASSES + class_index] = ports[port] && |reached;
+    end
+  end
 
   // Pick
   (* keep *) logic [QUEUES-1:0] pick_cut;
   (* keep *) logic [PORTS-1:0]  pick_port_cut;
 
-  always_comb begin
-    for (int port = 0; port < PORTS; port++)
-      for (int class_index = 0; class_index < CLASSES; class_index++)
-        pick_cut[port * CLASSES + class_index] = class_win[class_index] & port_first[class_index][port];
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_pick
+    assign pick_cut[queue] = class_win[queue % CLASSES] && port_first[queue];
+  end
 
-    for (int port = 0; port < PORTS; port++)
-      pick_port_cut[port] = |pick_cut[port * CLASSES +: CLASSES];
+  for (genvar port = 0; port < PORTS; port++) begin : g_pick_port
+    assign pick_port_cut[port] = |pick_cut[port * CLASSES +: CLASSES];
   end
 
   assign pick       = pick_cut;
