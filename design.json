@@ -20,12 +20,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0667, "target_ns": 1.0667},
-    {"port": "reg_clk", "period_ns": 2.1334, "target_ns": 2.1334}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 2.1334,
+      "target_ns": 2.1334
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": true}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "pbuf_tb",
@@ -58,9 +74,24 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/pbuf_model.py",
-  "macros": ["fakeram7_256x256", "fakeram7_64x256", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cells_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -242,10 +242,11 @@ unknown until the first cell after power-up.
 first cell closed its packet (4.2.1). If the queue held only the picked
 cell at the start of P, the flag is the one that the queue held for its
 last cell at the start of P, so a first cell that arrives in P does not
-change it. ``rd_sop`` is high when the cell is the first cell that the queue
-sends after a cell with ``rd_eop`` high, or when the cell reached an empty
-queue with ``wr_sop`` high. A queue's first cell after the core reset has
-``rd_sop`` equal to its ``wr_sop``.
+change it. A cell that reached a queue that was empty after the pick of
+its A1 cycle has ``rd_sop`` equal to its own ``wr_sop``. Any other cell has
+``rd_sop`` equal to the ``rd_eop`` of the cell before it in its queue. A
+queue's first cell after the core reset therefore has ``rd_sop`` equal to
+its ``wr_sop``.
 
 5.3 Egress credits
 ------------------
@@ -379,6 +380,10 @@ Reset              Outcome
                    cycle without it. A transfer in progress is abandoned.
                    Traffic continues.
 =================  ===========================================================
+
+``core_rst_n`` must stay low for at least three cycles, and ``reg_rst_n``
+for at least three ``reg_clk`` cycles, so that the neighbours are still in
+reset while the internal reset takes hold.
 
 The crossbar's credit count and the egress pipeline share ``core_rst_n``,
 and the AXI4-Lite master shares ``reg_rst_n``. For the two cycles between

@@ -31,7 +31,7 @@ $(SYNTH_LIB_DIR)/unpacked:
 # Netlist
 # --------------------------------------------------------------------------
 
-$(SYNTH_DIR)/1_synth.v: $(SYNTH_RTL) flow/synth.tcl $(SYNTH_LIB_DIR)/unpacked
+$(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/stamps/synth $(SYNTH_LIB_DIR)/unpacked
 	mkdir -p $(SYNTH_DIR)/logs $(SYNTH_DIR)/reports
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) SYNTH_FILES="$(SYNTH_RTL)" \
 	  yosys -c flow/synth.tcl > $(SYNTH_DIR)/logs/1_synth.log 2>&1 \

@@ -45,15 +45,16 @@ class ModelError(Exception):
 
 
 class Cell:
-    __slots__ = ("store", "port", "klass", "data", "eop", "starts", "written")
+    __slots__ = ("store", "port", "klass", "data", "eop", "starts", "direct", "written")
 
-    def __init__(self, store, port, klass, data, eop, starts):
+    def __init__(self, store, port, klass, data, eop, starts, direct):
         self.store   = store
         self.port    = port
         self.klass   = klass
         self.data    = data
         self.eop     = eop
         self.starts  = starts
+        self.direct  = direct
         self.written = None
 
 
@@ -365,7 +366,8 @@ class PbufModel:
         cell = queue.cells.popleft()
         if cell.written is None or cell.written > self.cycle:
             raise ModelError("step %d: queue %d picked before its data is written" % (self.cycle, queue_index))
-        sop = 1 if (queue.last_eop or cell.starts) else 0
+        # a cell that became the head directly carries its own start flag
+        sop = int(cell.starts) if cell.direct else int(queue.last_eop)
         eop = 1 if cell.eop else 0
         queue.last_eop = bool(eop)
         self.departures[queue_index] = (self.departures[queue_index] + 1) & COUNTER_MASK
@@ -419,7 +421,7 @@ class PbufModel:
             self.err_space = (self.err_space + 1) & COUNTER_MASK
             return None
 
-        cell = Cell(store, port, klass, data, bool(eop), empty_after_pick and bool(sop))
+        cell = Cell(store, port, klass, data, bool(eop), bool(sop), empty_after_pick)
         queue.cells.append(cell)
         self.arrivals[queue_index] = (self.arrivals[queue_index] + 1) & COUNTER_MASK
         self.turn ^= 1
