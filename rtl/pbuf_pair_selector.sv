@@ -30,9 +30,8 @@ module pbuf_pair_selector
   output logic [QUEUE_WIDTH-1:0] pick_queue
 );
 
-  // Signals marked keep are cut points for logic synthesis. They hold the
-  // arbitration to the tree written here, which area-driven mapping would
-  // otherwise fold into long chains.
+  // Signals marked keep stay as named nets in the netlist, so timing
+  // reports and the ECO script can find each stage of the arbitration.
 
   // Registered terms
   // Each port term folds the credit test and the last-port rule into one
@@ -119,19 +118,19 @@ module pbuf_pair_selector
   end
 
   // Pick
-  (* keep *) logic [QUEUES-1:0] pick_cut;
-  (* keep *) logic [PORTS-1:0]  pick_port_cut;
+  (* keep *) logic [QUEUES-1:0] winner;
+  (* keep *) logic [PORTS-1:0]  winner_port;
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_pick
-    assign pick_cut[queue] = class_win[queue % CLASSES] && port_first[queue];
+    assign winner[queue] = class_win[queue % CLASSES] && port_first[queue];
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_pick_port
-    assign pick_port_cut[port] = |pick_cut[port * CLASSES +: CLASSES];
+    assign winner_port[port] = |winner[port * CLASSES +: CLASSES];
   end
 
-  assign pick       = pick_cut;
-  assign pick_port  = pick_port_cut;
+  assign pick       = winner;
+  assign pick_port  = winner_port;
   assign pick_valid = |class_any;
 
   // Departure queue

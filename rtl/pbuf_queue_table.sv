@@ -120,10 +120,10 @@ module pbuf_queue_table
                        && head_update_class == CLASS_WIDTH'(CLASS_INDEX);
 
     // Count
-    // The outcomes with and without a pick are kept apart as cut points
-    // for logic synthesis, so the pick only selects between them.
-    (* keep *) logic [COUNT_WIDTH-1:0] count_kept;
-    (* keep *) logic [COUNT_WIDTH-1:0] count_picked;
+    // The outcomes with and without a pick are prepared apart, so the
+    // pick only selects between them.
+    logic [COUNT_WIDTH-1:0] count_kept;
+    logic [COUNT_WIDTH-1:0] count_picked;
 
     assign count_kept   = arrival ? count[queue] + COUNT_WIDTH'(1) : count[queue];
     assign count_picked = arrival ? count[queue] : count[queue] - COUNT_WIDTH'(1);
@@ -131,13 +131,13 @@ module pbuf_queue_table
     // Readiness without a pick
     // A pick this cycle clears both ready bits, and the registered pick
     // clears them in the cycle after.
-    logic            head_ready_half;
-    logic            head_overflow;
-    (* keep *) logic filled;
-    (* keep *) logic nonempty_picked;
-    (* keep *) logic ready_half_kept;
-    (* keep *) logic ready_overflow_kept;
-    (* keep *) logic pending_picked;
+    logic head_ready_half;
+    logic head_overflow;
+    logic filled;
+    logic nonempty_picked;
+    logic ready_half_kept;
+    logic ready_overflow_kept;
+    logic pending_picked;
 
     assign filled          = arrival || nonempty[queue];
     assign nonempty_picked = arrival || !single[queue];
@@ -229,9 +229,8 @@ module pbuf_queue_table
   // Picked queue select
   // The pick of the last cycle selects here. The head of a picked queue
   // does not change in the cycle after its pick, and the count and tail
-  // flag are taken from their copies of that cycle. The head multiplexer
-  // is cut per port, so it is built as a tree.
-  (* keep *) logic [ID_WIDTH-1:0] port_head [PORTS];
+  // flag are taken from their copies of that cycle.
+  logic [ID_WIDTH-1:0] port_head [PORTS];
 
   always_comb begin
     r1_sop      = |(picked_last & head_sop);

@@ -66,12 +66,12 @@ module pbuf_read_port
     assign full = credit_count[port] == CREDIT_WIDTH'(EGRESS_CREDITS);
     assign last = credit_count[port] == CREDIT_WIDTH'(1);
 
-    // Both outcomes of the pick are prepared from registered state and
-    // kept apart, so the pick only selects.
-    (* keep *) logic [CREDIT_WIDTH-1:0] count_picked;
-    (* keep *) logic [CREDIT_WIDTH-1:0] count_kept;
-    (* keep *) logic                    nonzero_picked;
-    (* keep *) logic                    nonzero_kept;
+    // Both outcomes of the pick are prepared from registered state, so
+    // the pick only selects.
+    logic [CREDIT_WIDTH-1:0] count_picked;
+    logic [CREDIT_WIDTH-1:0] count_kept;
+    logic                    nonzero_picked;
+    logic                    nonzero_kept;
 
     assign count_picked   = credit_pulse[port] ? credit_count[port] : credit_count[port] - CREDIT_WIDTH'(1);
     assign count_kept     = (credit_pulse[port] && !full) ? credit_count[port] + CREDIT_WIDTH'(1) : credit_count[port];
