@@ -487,6 +487,19 @@ ruleset send: 0 .. PORTS; pulse0: boolean; pulse1: boolean do
       end;
     end;
 
+    -- wait of each queue with a cell and a credit
+    for q: port_t do
+      if queue[q].count > 0 & egress_credits[q] + (egress_pulse[q] ? 1 : 0) > 0 &
+         !(picked & pick_queue = q) then
+        assert wait[q] < LONGEST_WAIT "deadlock: a queue with a cell and a credit waits too long";
+        wait[q] := wait[q] + 1;
+        cover "a queue with a cell and a credit waits the longest time"
+          wait[q] = LONGEST_WAIT;
+      else
+        wait[q] := 0;
+      end;
+    end;
+
     -- registered free counts and space, before this edge
     space := free_count[0];
     if free_count[1] < space then
@@ -605,19 +618,6 @@ ruleset send: 0 .. PORTS; pulse0: boolean; pulse1: boolean do
       undefine r1.data;
     else
       clear_read_stage(r1);
-    end;
-
-    -- wait of each queue with a cell and a credit
-    for q: port_t do
-      if queue[q].count > 0 & egress_credits[q] + (egress_pulse[q] ? 1 : 0) > 0 &
-         !(picked & pick_queue = q) then
-        assert wait[q] < LONGEST_WAIT "deadlock: a queue with a cell and a credit waits too long";
-        wait[q] := wait[q] + 1;
-        cover "a queue with a cell and a credit waits the longest time"
-          wait[q] = LONGEST_WAIT;
-      else
-        wait[q] := 0;
-      end;
     end;
 
     -- edge: pair selector and egress credits
