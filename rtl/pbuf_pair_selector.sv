@@ -37,20 +37,22 @@ module pbuf_pair_selector
   // Each port term folds the credit test and the last-port rule into one
   // flop. A port picked this cycle is excluded next cycle whatever its
   // credits, and otherwise a returned credit counts from the next cycle.
-  logic [PORTS-1:0] port_ok;
-  logic [PORTS-1:0] pointer;
-  logic             overflow_free;
+  // The overflow term is registered once per port, so that each copy
+  // drives the queues of one port only.
+  logic [PORTS-1:0]            port_ok;
+  logic [PORTS-1:0]            pointer;
+  (* keep *) logic [PORTS-1:0] overflow_free;
 
   always_ff @(posedge clk)
     if (rst) begin
       phase         <= 1'b0;
       port_ok       <= '1;
       pointer       <= PORTS'(1);
-      overflow_free <= 1'b1;
+      overflow_free <= '1;
     end else begin
       phase         <= !phase;
       port_ok       <= ~pick_port & (credit_available | eg_credit);
-      overflow_free <= !overflow_busy_next;
+      overflow_free <= {PORTS{!overflow_busy_next}};
 
       if (pick_valid)
         pointer <= {pick_port[PORTS-2:0], pick_port[PORTS-1]};
@@ -61,7 +63,7 @@ module pbuf_pair_selector
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
     assign eligible[queue] = port_ok[queue / CLASSES]
-                          && (ready_half[queue] || (ready_overflow[queue] && overflow_free));
+                          && (ready_half[queue] || (ready_overflow[queue] && overflow_free[queue / CLASSES]));
   end
 
   // Ports passed over by the round robin
