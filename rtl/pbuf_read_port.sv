@@ -48,49 +48,48 @@ module pbuf_read_port
 
   // Egress credits
   // The pin register makes a returned credit usable from the next cycle.
-  // A pick and a returned credit in one cycle both count.
+  // A pick and a returned credit in one cycle both count. The counter is
+  // registered one cycle late, from the registered pick and pulse, and the
+  // current count is rebuilt from them. The pick then ends in one flop here
+  // instead of in the counter arithmetic.
   logic [PORTS-1:0]        credit_pulse;
-  logic [CREDIT_WIDTH-1:0] credit_count   [PORTS];
-  logic [PORTS-1:0]        credit_nonzero;
+  logic [PORTS-1:0]        pulse_last;
+  logic [PORTS-1:0]        picked_last;
+  logic [CREDIT_WIDTH-1:0] credit_last [PORTS];
 
   always_ff @(posedge clk)
-    if (rst)
+    if (rst) begin
       credit_pulse <= '0;
-    else
+      pulse_last   <= '0;
+      picked_last  <= '0;
+    end else begin
       credit_pulse <= eg_credit;
+      pulse_last   <= credit_pulse;
+      picked_last  <= pick_port;
+    end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_credit
-    logic full;
-    logic last;
+    logic [CREDIT_WIDTH-1:0] count;
+    logic                    full;
 
-    assign full = credit_count[port] == CREDIT_WIDTH'(EGRESS_CREDITS);
-    assign last = credit_count[port] == CREDIT_WIDTH'(1);
+    always_comb
+      if (picked_last[port] && !pulse_last[port])
+        count = credit_last[port] - CREDIT_WIDTH'(1);
+      else if (pulse_last[port] && !picked_last[port] && credit_last[port] != CREDIT_WIDTH'(EGRESS_CREDITS))
+        count = credit_last[port] + CREDIT_WIDTH'(1);
+      else
+        count = credit_last[port];
 
-    // Both outcomes of the pick are prepared from registered state, so
-    // the pick only selects.
-    logic [CREDIT_WIDTH-1:0] count_picked;
-    logic [CREDIT_WIDTH-1:0] count_kept;
-    logic                    nonzero_picked;
-    logic                    nonzero_kept;
-
-    assign count_picked   = credit_pulse[port] ? credit_count[port] : credit_count[port] - CREDIT_WIDTH'(1);
-    assign count_kept     = (credit_pulse[port] && !full) ? credit_count[port] + CREDIT_WIDTH'(1) : credit_count[port];
-    assign nonzero_picked = credit_pulse[port] ? credit_nonzero[port] : !last;
-    assign nonzero_kept   = credit_pulse[port] || credit_nonzero[port];
-
-    assign credit_error[port] = credit_pulse[port] && full && !pick_port[port];
+    assign full                   = count == CREDIT_WIDTH'(EGRESS_CREDITS);
+    assign credit_available[port] = count != '0 || credit_pulse[port];
+    assign credit_error[port]     = credit_pulse[port] && full && !pick_port[port];
 
     always_ff @(posedge clk)
-      if (rst) begin
-        credit_count[port]   <= CREDIT_WIDTH'(EGRESS_CREDITS);
-        credit_nonzero[port] <= 1'b1;
-      end else begin
-        credit_count[port]   <= pick_port[port] ? count_picked : count_kept;
-        credit_nonzero[port] <= pick_port[port] ? nonzero_picked : nonzero_kept;
-      end
+      if (rst)
+        credit_last[port] <= CREDIT_WIDTH'(EGRESS_CREDITS);
+      else
+        credit_last[port] <= count;
   end
-
-  assign credit_available = credit_nonzero | credit_pulse;
 
   // Pipeline control
   logic                   r3_valid;
