@@ -533,7 +533,7 @@ class PbufModel:
         if strobe & 1:
             value = (value & ~0xFF) | (data & 0xFF)
         if strobe & 2:
-            value = (value & 0xFF) | (data & 0x300)
+            value = (value & 0xFF) | (data & 0x700)
         self.thresholds[queue_index] = value & ((1 << THRESHOLD_BITS) - 1)
         return OKAY
 
