@@ -21,8 +21,8 @@ The parameters below fix the sizes used throughout this document.
 Name               Value    Meaning
 =================  =======  ==================================================
 ``PORTS``          4        egress ports
-``CLASSES``        8        classes per port (6 to 12 allowed)
-``QUEUES``         32       ``PORTS * CLASSES``; queue q = port * CLASSES + class
+``CLASSES``        6        classes per port (6 to 12 allowed)
+``QUEUES``         24       ``PORTS * CLASSES``; queue q = port * CLASSES + class
 ``HALF_CELLS``     512      cells in each half-buffer
 ``OVF_CELLS``      64       cells in the overflow store
 ``EGRESS_CREDITS`` 16       reset and saturation value of each egress credit counter

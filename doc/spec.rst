@@ -20,17 +20,23 @@ cells needs.
 Each half is built from single-port macros, so a half can be written or
 read in a cycle, never both. A phase bit alternates the halves between
 write and read in every cycle, and the pair selector picks each cycle's
-read from the half that is read next. This is the bank-conflict avoidance
-of a multi-port memory built from single-port blocks, as in *Hierarchical
-n-port memory built from 1-port cells*, section 3, reduced to two banks
-with a fixed schedule. The overflow store absorbs the arrivals that find
-their half full and can partner either half. Free cells are tracked per
-store in flop bitmaps, with the linked free-address scheme of *A scalable
-shared-buffer ATM switch*, section 2, replaced by a bitmap and a first-free
-index because each store gives out at most one cell every other cycle.
+read from the half that is read next. This is the bank-conflict problem of
+an N-port memory built from 1-port blocks (*Hierarchical N-Port Memory
+Architecture based on 1-Port Memory Cells*, sections 2 and 3.1), reduced to
+two blocks and two ports, where conflicts are avoided by a fixed schedule
+instead of being detected and rejected. The overflow store absorbs the
+arrivals that find their half full and can partner either half.
 
-What the ports and registers show is specified in the interface document
-(doc/interface.rst), and this document does not repeat it. Sections 2 to 6
+Free cells are tracked per store by a vacancy bit for each cell, a search
+for a vacant cell and a vacancy count, as in the idle address generation
+and the idle address counter of *A Scalable Shared Buffer ATM Switch
+Architecture*, section 3.6 and the section before it. Arrivals are spread
+over the halves by a turn bit rather than by comparing vacancies, which
+that paper's section 2.3 does, because the turn bit splits every run of
+arrivals evenly between the halves whatever the crossbar's credit loop.
+
+What the ports and registers show is specified in *Efate-PBUF interface*,
+and this document does not repeat it. Sections 2 to 6
 give the structure that the RTL and the reference model share. The
 physical design follows in sections 7 to 10.
 
@@ -48,7 +54,7 @@ Module                     Contents
 ``pbuf_reset``             pin register and replicated reset registers
 ``pbuf_write_port``        input register, admission, destination, allocation,
                            link request, A2 and hold registers, credit return
-``pbuf_free_map``          bitmap, free count and first-free index of one store
+``pbuf_free_map``          bitmap, free count and free index of one store
 ``pbuf_queue_table``       per-queue head, tail, count, head location, head
                            start flag, tail end flag, packet state
 ``pbuf_pair_selector``     eligibility and pick, round-robin pointer, last port
@@ -95,7 +101,7 @@ The overflow store's 64 entries are flops.
 A cell in A0 is registered at the pins. In A1 it is classified by the rules
 of interface section 4.2, its destination is the turn half if that half's
 registered free count is not zero, else the overflow store if its count is
-not zero, and its cell is the store's registered first-free index. At the
+not zero, and its cell is the store's registered free index. At the
 end of A1 the queue table, the link entry of the old tail, the free map and
 the counters are updated, and the cell moves with its data to the A2
 register. In A2 the data is written if the destination is the overflow
@@ -109,12 +115,19 @@ too, or goes to the overflow store.
 -------------
 
 Each store keeps a bitmap (1 is free), a registered free count and a
-registered first-free index. The index is the lowest free cell, computed
-in every cycle from the bitmap with the cell allocated in that cycle
-masked out, and registered. A pick in cycle P registers the cell id at the
-end of P, sets the bitmap bit at the end of P+1, and raises the free count
-at the end of P+2, the edge at which the index first can name it. The free
-count and the index therefore always agree, and a cell is free from P+3.
+registered free index, which names a free cell whenever the count is not
+zero. A cell picked in cycle P is released in R2. It enters the bitmap and
+the count at the end of P+2, so it can be given out from P+3. An allocated
+cell leaves the count at the end of A1 and the bitmap one cycle later, and
+a register names it in between so that the search never offers it again.
+
+A half is never allocated in two cycles running, because the turn
+alternates, so its next free index is searched over two cycles. The first
+registers the lowest candidate of each group of 16 cells, and the second
+picks a group. The index is therefore some free cell, not always the
+lowest. The overflow store can be allocated in every cycle, so its search
+takes one cycle, with both outcomes of the allocation prepared and the
+late allocate signal selecting between them.
 
 4.3 Queue table and pair selector
 ---------------------------------
@@ -154,9 +167,9 @@ Stage   Cycle      Work
 pick    P          eligibility, pick, queue and credit update, id registered
 R1      P+1        cell macro read and link entry read (macro or flops)
 R2      P+2        three-way read multiplexer registered; head and start flag
-                   updated from the link entry unless the pick emptied the queue
-R3      P+3        output register loaded, bitmap bit of the cell set at the
-                   end of R1 and free count raised at the end of R2
+                   updated from the link entry unless the pick emptied the
+                   queue; the cell released to its free map
+R3      P+3        output register loaded
 port    P+4        ``rd_valid`` and the cell at the pins
 ======  =========  =============================================================
 
@@ -195,7 +208,7 @@ In ``shift`` mode the wrappers hold every chip enable low.
 =========
 
 The outcome of each case in the following table is given at the ports in
-section 8 of the interface document. This table gives the mechanism.
+section 8 of *Efate-PBUF interface*. This table gives the mechanism.
 
 ==========================================  ================================================
 Case                                        Mechanism
@@ -207,11 +220,12 @@ Arrival to a queue emptied by a pick        Becomes the head directly, no link w
 R2 head write after an emptying pick        Suppressed by the flag carried from the pick
 Link read meets a masked write to the       Bits outside the mask read as stored
 same word
-Freed cell given out again                  Bitmap set at P+1, count at P+2, free from P+3;
-                                            the half is written at A2 >= P+4 > R1
-First-free index older than the last        The allocated cell is masked out of the next
-allocation of its store                     index, so back-to-back allocations of the
-                                            overflow store take different cells
+Freed cell given out again                  Bitmap and count at the end of P+2, free from
+                                            P+3; the half is written at A2 >= P+4 > R1
+Free index older than the last              The cell allocated last is kept out of the
+allocation of its store                     search until it has left the bitmap, so
+                                            back-to-back allocations of the overflow
+                                            store take different cells
 Egress credit pulse meets a pick            Counter takes both, pulse usable from X+1
 Cell without credit finds no space          Dropped in A1, no write is issued
 Threshold written during traffic            Read at each first cell's A1

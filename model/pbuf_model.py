@@ -5,8 +5,7 @@
 from collections import deque
 
 PORTS           = 4
-CLASSES         = 8
-QUEUES          = PORTS * CLASSES
+CLASSES         = 6
 HALF_CELLS      = 512
 OVF_CELLS       = 64
 EGRESS_CREDITS  = 16
@@ -16,7 +15,6 @@ REG_RST_CYCLES  = 2
 THRESHOLD_RESET = 2047
 THRESHOLD_BITS  = 11
 BLOCK_ID        = 0x50425546
-BLOCK_CONFIG    = (EGRESS_CREDITS << 8) | CLASSES
 
 OVERFLOW = 2
 
@@ -77,7 +75,9 @@ class PbufModel:
     unknown domain are returned as None.
     """
 
-    def __init__(self, history="reset"):
+    def __init__(self, history="reset", classes=CLASSES):
+        self.classes     = classes
+        self.queue_count = PORTS * classes
         if history not in ("reset", "unknown"):
             raise ValueError("history must be 'reset' or 'unknown'")
         self.cycle = 0
@@ -90,7 +90,7 @@ class PbufModel:
 
         self.core_known = False
         self.reg_known  = False
-        self.thresholds = [None] * QUEUES
+        self.thresholds = [None] * self.queue_count
         self._read_sample = None
         self._read_sample_due = False
         if history == "reset":
@@ -110,7 +110,7 @@ class PbufModel:
         self.hold_cell  = None
         self.free       = [HALF_CELLS, HALF_CELLS, OVF_CELLS]
         self.release    = [None, None]
-        self.queues     = [Queue() for _ in range(QUEUES)]
+        self.queues     = [Queue() for _ in range(self.queue_count)]
         self.recent     = [None, None]
         self.last_port  = None
         self.pointer    = 0
@@ -129,13 +129,13 @@ class PbufModel:
         self.err_space    = 0
         self.err_sequence = 0
         self.err_egress   = 0
-        self.arrivals     = [0] * QUEUES
-        self.drops        = [0] * QUEUES
-        self.departures   = [0] * QUEUES
+        self.arrivals     = [0] * self.queue_count
+        self.drops        = [0] * self.queue_count
+        self.departures   = [0] * self.queue_count
 
     def _reg_clear(self):
         self.reg_known  = True
-        self.thresholds = [THRESHOLD_RESET] * QUEUES
+        self.thresholds = [THRESHOLD_RESET] * self.queue_count
         self.awready = 0
         self.wready  = 0
         self.bvalid  = 0
@@ -353,10 +353,10 @@ class PbufModel:
 
     def _select(self):
         overflow_free = not (self.input_reg is not None and self.free[self.turn] == 0)
-        for klass in range(CLASSES - 1, -1, -1):
+        for klass in range(self.classes - 1, -1, -1):
             for offset in range(PORTS):
                 port = (self.pointer + offset) % PORTS
-                queue_index = port * CLASSES + klass
+                queue_index = port * self.classes + klass
                 if self._eligible(queue_index, port, overflow_free):
                     return queue_index
         return None
@@ -377,11 +377,11 @@ class PbufModel:
         if self.input_reg is None:
             return None
         port, klass, sop, eop, data = self.input_reg
-        if klass >= CLASSES:
+        if klass >= self.classes:
             self.err_class = (self.err_class + 1) & COUNTER_MASK
             return None
 
-        queue_index = port * CLASSES + klass
+        queue_index = port * self.classes + klass
         queue = self.queues[queue_index]
         held_at_start = len(queue.cells) + (1 if picked_queue == queue_index else 0)
         empty_after_pick = not queue.cells
@@ -434,7 +434,7 @@ class PbufModel:
 
     def _sample_core_register(self, address, core_reset):
         offset = address & 0xFFC
-        if not _is_core_register(offset):
+        if not _is_core_register(offset, self.queue_count):
             return None
         if core_reset is None or not self.core_known:
             return (None, None)
@@ -468,16 +468,16 @@ class PbufModel:
 
     def _read_value(self, address):
         offset = address & 0xFFC
-        if _is_core_register(offset):
+        if _is_core_register(offset, self.queue_count):
             if self._read_sample is None:
                 raise ModelError("core register read without a sample")
             return self._read_sample
         if offset == 0x000:
             return (BLOCK_ID, OKAY)
         if offset == 0x004:
-            return (BLOCK_CONFIG, OKAY)
-        if _threshold_index(offset) is not None:
-            return (self.thresholds[_threshold_index(offset)], OKAY)
+            return ((EGRESS_CREDITS << 8) | self.classes, OKAY)
+        if _threshold_index(offset, self.queue_count) is not None:
+            return (self.thresholds[_threshold_index(offset, self.queue_count)], OKAY)
         return (0, SLVERR)
 
     def _reg_edge(self, inputs, reset):
@@ -501,7 +501,7 @@ class PbufModel:
         elif inputs["arvalid"] and self.arready:
             self.ar_taken = True
             self.read_addr = inputs["araddr"]
-            self._read_sample_due = _is_core_register(self.read_addr & 0xFFC)
+            self._read_sample_due = _is_core_register(self.read_addr & 0xFFC, self.queue_count)
 
         # write channel
         if self.bvalid:
@@ -526,7 +526,7 @@ class PbufModel:
         self.wready  = 0 if self.w_taken else 1
 
     def _write(self, address, data, strobe):
-        queue_index = _threshold_index(address & 0xFFC)
+        queue_index = _threshold_index(address & 0xFFC, self.queue_count)
         if queue_index is None:
             return SLVERR
         value = self.thresholds[queue_index]
@@ -538,16 +538,16 @@ class PbufModel:
         return OKAY
 
 
-def _threshold_index(offset):
-    if 0x100 <= offset < 0x100 + 4 * QUEUES:
+def _threshold_index(offset, queues):
+    if 0x100 <= offset < 0x100 + 4 * queues:
         return (offset - 0x100) >> 2
     return None
 
 
-def _is_core_register(offset):
+def _is_core_register(offset, queues):
     if 0x010 <= offset <= 0x028:
         return True
     for base in (0x200, 0x300, 0x400, 0x500):
-        if base <= offset < base + 4 * QUEUES:
+        if base <= offset < base + 4 * queues:
             return True
     return False

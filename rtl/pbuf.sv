@@ -5,7 +5,7 @@
 module pbuf
   import pbuf_pkg::*;
 #(
-  parameter  int CLASSES     = 8,
+  parameter  int CLASSES     = 6,
   localparam int QUEUES      = PORTS * CLASSES,
   localparam int QUEUE_WIDTH = $clog2(QUEUES)
 ) (

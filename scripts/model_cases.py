@@ -12,7 +12,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from pbuf_model import INPUTS, OUTPUTS, PbufModel  # noqa: E402
+from pbuf_model import CLASSES, INPUTS, OUTPUTS, PbufModel  # noqa: E402
 
 
 class CaseError(Exception):
@@ -54,7 +54,7 @@ def parse_assignments(tokens, names, where):
 
 
 def load_case(path):
-    case = {"cycles": None, "reg_edges": "even", "set": [], "drive": [], "expect": []}
+    case = {"cycles": None, "classes": CLASSES, "reg_edges": "even", "set": [], "drive": [], "expect": []}
     driven = [name for name in INPUTS if name != "reg_edge"]
     with open(path) as handle:
         for number, raw in enumerate(handle, 1):
@@ -66,6 +66,8 @@ def load_case(path):
             keyword = words[0]
             if keyword == "cycles":
                 case["cycles"] = int(words[1])
+            elif keyword == "classes":
+                case["classes"] = int(words[1])
             elif keyword == "reg_edges":
                 if words[1] not in ("even", "odd"):
                     raise CaseError("%s: reg_edges is even or odd" % where)
@@ -113,7 +115,7 @@ def build_inputs(case):
 
 def run_case(path):
     case = load_case(path)
-    model = PbufModel(history="unknown")
+    model = PbufModel(history="unknown", classes=case["classes"])
     results = [model.step(inputs) for inputs in build_inputs(case)]
 
     failures = []
