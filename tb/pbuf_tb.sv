@@ -576,7 +576,7 @@ module pbuf_tb;
     if (pick_q >= 0) begin
       pick_port = pick_q / classes;
       head      = cell_pop(pick_q);
-      head_sop  = last_sent_eop[pick_q] | (head.reached_empty & head.first);
+      head_sop  = head.reached_empty ? head.first : last_sent_eop[pick_q];
       last_sent_eop[pick_q] = head.last;
       departures[pick_q]++;
       freed_cycle[head.store][head.index] = cycle;
@@ -1971,7 +1971,7 @@ module pbuf_tb;
     int          thresholds_written [4];
     int          queues_written     [4];
     start_run(12000);
-    queues_written     = '{1, 9, 17, 30};
+    queues_written     = '{1, classes + 1, 2 * classes + 1, queues - 2};
     thresholds_written = '{900, 40, 3, 0};
     for (int i = 0; i < 4; i++)
       expect_write(ADDR_THRESHOLD + 12'(4 * queues_written[i]), 32'(thresholds_written[i]), 4'hF,
@@ -2296,10 +2296,10 @@ module pbuf_tb;
 
     // Threshold changes against first cells in the write cycle and the next
     block_port(0, 0);
-    threshold_case(4, 6, 5, 0, 1);
-    threshold_case(5, 5, 6, 1, 1);
-    threshold_case(6, 6, 5, 1, 0);
-    threshold_case(7, 5, 6, 0, 0);
+    threshold_case(classes - 4, 6, 5, 0, 1);
+    threshold_case(classes - 3, 5, 6, 1, 1);
+    threshold_case(classes - 2, 6, 5, 1, 0);
+    threshold_case(classes - 1, 5, 6, 0, 0);
     release_port(0);
     wait_idle(500);
     check_no_loss();
@@ -2315,6 +2315,7 @@ module pbuf_tb;
     int          queue_a;
     int          queue_b;
     int          queue_c;
+    int          queue_e;
     logic [31:0] arrivals_a;
     logic [31:0] arrivals_b;
     logic [31:0] drops_b;
@@ -2324,6 +2325,9 @@ module pbuf_tb;
     logic [31:0] egress_errors;
     int          tags_d [3];
     int          ids_d  [3];
+    int          id_e;
+    int          tag_e;
+    int          space_errors;
     int          mark;
     start_run(14000);
     egress_delay         = 8;
@@ -2415,10 +2419,32 @@ module pbuf_tb;
       wait_cycles(3);
     end
     wait_cycles(20);
+
+    // A first cell dropped for space leaves its packet open. Its continuation
+    // then reaches an emptied queue whose last cell left with rd_eop high,
+    // and rd_sop must follow the continuation's own wr_sop.
+    queue_e = 2 * classes - 1;
+    mark    = cycle;
+    while ((free_count[int'(turn)] != 0 || free_count[STORE_OVERFLOW] != 0) && cycle - mark < 200) begin
+      void'(order_cell(0, 0, 1, 1, 0, 1));
+      wait_cycles(4);
+    end
+    space_errors = err_space;
+    void'(order_cell(1, classes - 1, 1, 0, 0, 1));
+    wait_cycles(6);
+    if (err_space != space_errors + 1)
+      fail("bench: first cell without credit was not dropped for space");
     for (int p = 0; p < PORTS; p++)
       egress_hold[p] = 0;
     wait_idle(4000);
     require(err_space > 0, "cell without credit into a full buffer");
+    require(last_sent_eop[queue_e] == 1, "continuation after a queue's last cell with rd_eop high");
+    id_e = order_cell(1, classes - 1, 0, 1, 0, 0);
+    wait_sent(id_e);
+    tag_e = order_tag[id_e];
+    wait_idle(500);
+    if (!out_sop.exists(tag_e) || out_sop[tag_e] !== 1'b0 || out_eop[tag_e] !== 1'b1)
+      fail("continuation into an empty queue after its first cell was dropped for space did not leave with rd_sop low and rd_eop high (interface 4.2.2, 5.2)");
 
     // Egress credits beyond 16
     read_value(ADDR_ERR_EGRESS_CREDIT, egress_errors);
@@ -2429,7 +2455,7 @@ module pbuf_tb;
     mark = out_port_total[2];
     egress_hold[2] = 1;
     for (int i = 0; i < 20; i++)
-      void'(order_cell(2, 6, 1, 1, 0, 0));
+      void'(order_cell(2, classes - 2, 1, 1, 0, 0));
     wait_cycles(150);
     if (out_port_total[2] - mark != EGRESS_CREDITS)
       fail($sformatf("%0d cells left port 2 after excess credits, expected %0d (interface 5.3)",
@@ -2584,7 +2610,7 @@ module pbuf_tb;
     generator = GEN_RANDOM;
     wait_cycles(1200);
     clear_active();
-    active[2 * classes + 6] = 1;
+    active[2 * classes + classes - 2] = 1;
     gap_percent = 60;
     wait_cycles(600);
     generator   = GEN_OFF;
@@ -2668,8 +2694,10 @@ module pbuf_tb;
 
   task automatic test_hazards();
     int    pick;
+    int    high_class;
     cell_t head;
     start_run(12000);
+    high_class     = classes - 2;
     egress_delay   = 4;
     crossbar_delay = 1;
     block_port(0, 0);
@@ -2681,25 +2709,25 @@ module pbuf_tb;
 
     // Link entries of one word, same queue: Q holds indices 0 and 1 of one half
     wait_queues_empty(200);
-    void'(order_cell(0, 6, 1, 1, cycle + 2, 0));
+    void'(order_cell(0, high_class, 1, 1, cycle + 2, 0));
     void'(order_cell(0, 1, 1, 1, cycle + 3, 0));
-    void'(order_cell(0, 6, 1, 1, cycle + 4, 0));
+    void'(order_cell(0, high_class, 1, 1, cycle + 4, 0));
     wait_cycles(10);
-    head = cell_at(6, 0);
+    head = cell_at(high_class, 0);
     pick = pick_cycle_for(int'(head.store), cycle + 4);
     list_push(RELEASE_LIST + 0, pick - 1);
-    void'(order_cell(0, 6, 1, 1, pick, 0));
+    void'(order_cell(0, high_class, 1, 1, pick, 0));
     wait_until_cycle(pick + 8);
     release_until_empty(0);
 
     // Same word, other queue: R's tail shares the word of Q's head
     wait_queues_empty(200);
-    void'(order_cell(0, 6, 1, 1, cycle + 2, 0));
+    void'(order_cell(0, high_class, 1, 1, cycle + 2, 0));
     void'(order_cell(0, 1, 1, 1, cycle + 3, 0));
     void'(order_cell(0, 3, 1, 1, cycle + 4, 0));
-    void'(order_cell(0, 6, 1, 1, cycle + 5, 0));
+    void'(order_cell(0, high_class, 1, 1, cycle + 5, 0));
     wait_cycles(10);
-    head = cell_at(6, 0);
+    head = cell_at(high_class, 0);
     pick = pick_cycle_for(int'(head.store), cycle + 4);
     list_push(RELEASE_LIST + 0, pick - 1);
     void'(order_cell(0, 3, 1, 1, pick, 0));

@@ -8,7 +8,7 @@ package pbuf_tb_pkg;
 
   // Sizes of the interface
   localparam int PORTS           = 4;
-  localparam int DEFAULT_CLASSES = 8;
+  localparam int DEFAULT_CLASSES = 6;
   localparam int MAX_CLASSES     = 12;
   localparam int MAX_QUEUES      = PORTS * MAX_CLASSES;
   localparam int HALF_CELLS      = 512;
