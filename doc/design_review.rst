@@ -36,7 +36,7 @@ it. Run names are those of the bench (tb/pbuf_tb.sv, selected by
      - The link macro model returns the bits outside the write mask as
        stored, and the pipeline never reads an entry written on the same
        edge.
-     - ``test=directed`` (shared link word), ``make trace``, pipeline model
+     - ``test=hazards`` (shared link word), ``make trace``, pipeline model
    * - 2
      - A queue's only cell is picked, freed and given to another queue,
        which links a successor to it. The first queue's next arrival wrote
@@ -47,7 +47,7 @@ it. Run names are those of the bench (tb/pbuf_tb.sv, selected by
      - An arrival to a queue that is empty after its cycle's pick becomes
        the head, and a pick that empties its queue suppresses its head
        write. A freed cell is given out no earlier than P+3.
-     - ``test=directed`` (arrivals 0 to 3 cycles after the pick), message
+     - ``test=hazards`` (arrivals 0 to 3 cycles after the pick), message
        and pipeline models
    * - 3
      - Egress credits cleared by the core reset left every queue
