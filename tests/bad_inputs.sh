@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# bad_inputs.sh -- the project's own checks fail on planted faults
+# ===========================================================================
+set -uo pipefail
+
+placed=${1:-build/pbuf/3_2_place.odb}
+floorplan=${2:-build/pbuf/2_floorplan.odb}
+work=build/bad_inputs
+rm -rf "$work"
+mkdir -p "$work"
+
+caught=0
+missed=0
+
+# expect_fail NAME WORD COMMAND...: the command must exit non-zero and print WORD
+expect_fail() {
+  local name=$1 word=$2
+  shift 2
+  if "$@" > "$work/$name.log" 2>&1; then
+    echo "MISSED $name: the check passed"
+    missed=$((missed + 1))
+  elif ! grep -q -- "$word" "$work/$name.log"; then
+    echo "MISSED $name: failed without '$word'"
+    tail -n 5 "$work/$name.log"
+    missed=$((missed + 1))
+  else
+    echo "caught $name: $(grep -m1 -- "$word" "$work/$name.log")"
+    caught=$((caught + 1))
+  fi
+}
+
+# Planted layout faults
+for fault in pins macro chain; do
+  openroad -python -exit tests/cases/break_layout.py "$placed" "$fault" "$work/$fault.odb" \
+    > "$work/break_$fault.log" 2>&1 || { echo "cannot plant $fault"; tail -n 5 "$work/break_$fault.log"; exit 1; }
+done
+expect_fail floorplan_pins "FAIL pins.order" \
+  openroad -python -exit scripts/check_floorplan.py --floorplan "$floorplan" --placed "$work/pins.odb"
+expect_fail floorplan_macro "FAIL macros.orientation" \
+  openroad -python -exit scripts/check_floorplan.py --floorplan "$floorplan" --placed "$work/macro.odb"
+expect_fail scan_chain "FAIL" \
+  openroad -python -exit scripts/check_scan.py --db "$work/chain.odb"
+
+# Cell report on a netlist summary that is not one
+echo "not a stat" > "$work/stat.json"
+expect_fail cell_report "is not a Yosys stat" python3 scripts/cell_report.py "$work/stat.json"
+
+# Stage stamp with a missing input
+expect_fail stamp "missing input" python3 scripts/stamp.py "$work/stamp" "$work/absent.tcl"
+
+echo "bad inputs: $caught passed, $missed failed"
+[ "$missed" -eq 0 ]
