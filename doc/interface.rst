@@ -17,19 +17,19 @@ and "cycle t" is the interval that ends at edge t.
 
 The parameters below fix the sizes used throughout this document.
 
-=================  =======  ==================================================
-Name               Value    Meaning
-=================  =======  ==================================================
-``PORTS``          4        egress ports
-``CLASSES``        6        classes per port (6 to 12 allowed)
-``QUEUES``         24       ``PORTS * CLASSES``; queue q = port * CLASSES + class
-``HALF_CELLS``     512      cells in each half-buffer
-``OVF_CELLS``      64       cells in the overflow store
-``EGRESS_CREDITS`` 16       reset and saturation value of each egress credit counter
-``RD_LATENCY``     4        cycles from a pick to ``rd_valid``
-``CORE_RST_CYCLES`` 2       cycles by which the internal core reset follows its pin
-``REG_RST_CYCLES`` 2        ``reg_clk`` cycles by which the internal register reset follows its pin
-=================  =======  ==================================================
+===================  =======  =======================================================================
+Name                 Value    Meaning
+===================  =======  =======================================================================
+``PORTS``            4        egress ports
+``CLASSES``          6        classes per port (6 to 12 allowed)
+``QUEUES``           24       ``PORTS * CLASSES``; queue q = port * CLASSES + class
+``HALF_CELLS``       512      cells in each half-buffer
+``OVF_CELLS``        64       cells in the overflow store
+``EGRESS_CREDITS``   16       reset and saturation value of each egress credit counter
+``RD_LATENCY``       4        cycles from a pick to ``rd_valid``
+``CORE_RST_CYCLES``  2        cycles by which the internal core reset follows its pin
+``REG_RST_CYCLES``   2        ``reg_clk`` cycles by which the internal register reset follows its pin
+===================  =======  =======================================================================
 
 2 Ports
 =======
@@ -319,24 +319,24 @@ The register map is given in the following table. Per-queue registers sit
 at ``base + 4*q``. Counters are 32 bits wide, wrap, and are cleared by the
 core reset. Read-only bits above a register's width read as 0.
 
-=======  ===================  ======  ======  =====  ==================================
-Offset   Name                 Access  Domain  Bits   Content
-=======  ===================  ======  ======  =====  ==================================
-0x000    ``BLOCK_ID``         RO      reg     32     0x50425546
-0x004    ``BLOCK_CONFIG``     RO      reg     16     ``CLASSES`` in 3:0, ``EGRESS_CREDITS`` in 15:8
-0x010    ``ERR_CLASS``        RO      core    32     cells with a class of ``CLASSES`` or above
-0x014    ``ERR_SPACE``        RO      core    32     cells dropped for lack of space
-0x018    ``ERR_SEQUENCE``     RO      core    32     continuation cells with no open packet
-0x01C    ``ERR_EGRESS_CREDIT`` RO     core    32     egress credit pulses beyond 16
-0x020    ``FREE_HALF0``       RO      core    10     registered free count of half 0
-0x024    ``FREE_HALF1``       RO      core    10     registered free count of half 1
-0x028    ``FREE_OVERFLOW``    RO      core    7      registered free count of the overflow store
-0x100    ``THRESHOLD[q]``     RW      reg     11     admission threshold, reset 2047
-0x200    ``OCCUPANCY[q]``     RO      core    11     cells held by queue q
-0x300    ``ARRIVALS[q]``      RO      core    32     cells stored in queue q
-0x400    ``DROPS[q]``         RO      core    32     cells of refused packets of queue q
-0x500    ``DEPARTURES[q]``    RO      core    32     cells picked from queue q
-=======  ===================  ======  ======  =====  ==================================
+======  ========================  ======  ======  ==============================  ==============================================
+Offset  Name                      Access  Domain  Bits                            Content
+======  ========================  ======  ======  ==============================  ==============================================
+0x000   ``BLOCK_ID``              RO      reg     32                              0x50425546
+0x004   ``BLOCK_CONFIG``          RO      reg     16                              ``CLASSES`` in 3:0, ``EGRESS_CREDITS`` in 15:8
+0x010   ``ERR_CLASS``             RO      core    32                              cells with a class of ``CLASSES`` or above
+0x014   ``ERR_SPACE``             RO      core    32                              cells dropped for lack of space
+0x018   ``ERR_SEQUENCE``          RO      core    32                              continuation cells with no open packet
+0x01C   ``ERR_EGRESS_CREDIT`` RO  core    32      egress credit pulses beyond 16
+0x020   ``FREE_HALF0``            RO      core    10                              registered free count of half 0
+0x024   ``FREE_HALF1``            RO      core    10                              registered free count of half 1
+0x028   ``FREE_OVERFLOW``         RO      core    7                               registered free count of the overflow store
+0x100   ``THRESHOLD[q]``          RW      reg     11                              admission threshold, reset 2047
+0x200   ``OCCUPANCY[q]``          RO      core    11                              cells held by queue q
+0x300   ``ARRIVALS[q]``           RO      core    32                              cells stored in queue q
+0x400   ``DROPS[q]``              RO      core    32                              cells of refused packets of queue q
+0x500   ``DEPARTURES[q]``         RO      core    32                              cells picked from queue q
+======  ========================  ======  ======  ==============================  ==============================================
 
 Event counters change at the end of the cycle of their event: A1 for
 ``ARRIVALS``, ``DROPS`` and the ``ERR_*`` counters of the write port, the

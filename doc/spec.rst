@@ -232,3 +232,123 @@ Threshold written during traffic            Read at each first cell's A1
 ==========================================  ================================================
 
 The block has no multicycle or false path inside a clock.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The core holds the synthesized cells and the macros at the starting
+utilization of 53%, as OpenROAD counts it, with width to height near 1.2
+and the long edge to the south. The sizes are derived in the following
+table from the synthesis of the committed RTL.
+
+=============================  ===================  ==============================
+Quantity                       Value                Derivation
+=============================  ===================  ==============================
+Standard-cell area             7,005 um2            synthesis, CLASSES = 6
+Macro area                     26,018 um2           8 x 2,793 + 2 x 1,556 + 2 x 281
+Core area                      62,314 um2           (7,005 + 26,018) / 0.53
+Core height                    226.80 um            sqrt(area / 1.2), in steps of 2.16 um
+Core width                     274.75 um            area / height, in 0.054 um sites
+Die                            279.07 x 231.12 um   core and a 2.16 um margin
+=============================  ===================  ==============================
+
+The 2.16 um step is common to the 0.27 um rows and the M4 tracks of the
+macro pins, so macros stacked from the north edge keep their pins on
+track.
+
+7.2 Regions
+-----------
+
+The cell slices split the die by bit, so each byte lane's pins, registers
+and macro pins lie on one side. The regions are given in the following
+table.
+
+================  ======================================  ====================================
+Region            Position and size                       Contents
+================  ======================================  ====================================
+Port strip        south, 58.32 um deep                    input and output registers of each
+                                                          lane under its pins, control group
+                                                          in the middle
+West cell block   two columns of two 256x256 macros,      slice 0 (bits 255:0) of both halves,
+                  168.48 um tall, 28.99 um channel        west column MY and east column R0
+East cell block   mirrored                                slice 1 (bits 511:256)
+Control column    83.77 um wide between the blocks        selector, queue table, free maps,
+                                                          link macros, and the two overflow
+                                                          macros at its north end
+================  ======================================  ====================================
+
+The port strip depth is the core height less two macro pitches of
+84.24 um. The channel is what remains of the core width after four cell
+macro columns, the two overflow macros side by side and two 8.64 um
+corridors beside them, split between the two blocks. Every macro is
+flush with the north edge or with the macro above it, and keeps a
+2.16 um halo. Rows in the corridors beside the overflow and link macros
+are cut, because rows narrower than 14 um get no tap.
+
+7.3 Pins
+--------
+
+The 1,190 signal pins sit on the south edge in the order of the interface
+specification, on M3 at 0.216 um (six M3 tracks), from x = 11.13 um to
+267.96 um. M3 carries no supply strap, so no pin lies under one.
+
+8 Clocks and timing budgets
+===========================
+
+Both clocks enter at the middle of the south edge. ``reg_clk`` is timed as
+a related clock: paths between the domains get one core period. The
+budgets below follow from the period, the setup uncertainty of 32 ps and
+the port delays of the interface, before register overhead and the 5%
+derate.
+
+=================================  ========  ===================================
+Path                               Budget    Derivation
+=================================  ========  ===================================
+Register to register, core         1,035 ps  1,066.7 - 32
+Write bus and resets, pin to flop  615 ps    1,066.7 - 420 - 32
+Egress credits, pin to flop        505 ps    1,066.7 - 530 - 32
+Read bus and credit, flop to pin   585 ps    1,066.7 - 450 - 32
+AXI4-Lite, each way                1,141 ps  2,133.4 - 960 - 32
+Core to register domain            1,035 ps  one core period less uncertainty
+Cell macro read, R1 to R2 flop     795 ps    1,035 - 218 x 1.1 (macro clock to output, typical, 10% derate)
+Selector loop logic                795 ps    1,035 - 150 reserve - about 90 of flop clock-to-output and setup
+=================================  ========  ===================================
+
+The macro views are typical only, so every path that touches a macro is
+an estimate. Each macro input needs 50 ps of hold at every corner, which
+the channels leave room to buffer.
+
+The clock trees follow architecture section 9: the register tree of
+``core_clk`` first, the macro clock pins hung on it afterwards, and
+``reg_clk`` balanced to ``core_clk`` at the crossing registers.
+
+9 Power
+=======
+
+The grid has M1 and M2 rails under every row, M5 straps of 0.12 um and M6
+straps of 0.288 um at a 5.4 um pitch over the whole core including the
+macros, and M7 straps of 0.544 um at a 10.8 um pitch, which are the
+block's supply pins. The macros' M4 rails connect to the M5 straps. The
+chip's M8 straps feed the M7 straps, and the sign-off sources stand where
+they cross.
+
+The macro power estimates add up to 112 mW (8 x 12, 2 x 5 and 2 x 3). The
+static drop limit is 3% of 0.63 V, 18.9 mV, on each rail. The block is
+the lowest level of the chip and is judged from its M7 straps, so the
+whole 3% is its own. The drop of the chip's grid above M7 is the chip's
+share.
+
+10 Scan
+=======
+
+Every flop is a scan flop (SDFHx1) from synthesis on, with SE on
+``scan_en``. Sixteen chains are stitched by placement, ordered in
+horizontal bands, each on one clock, so no lock-up latch is needed. The
+placed design has 15 chains of 572 or 573 flops on ``core_clk`` and one
+of 341 flops on ``reg_clk``, so a load takes 573 shift cycles, 5.73 us at
+100 MHz. SDFHx1 has only an inverted output, so every stage inverts.
+``scan_en`` reaches its 8,940 loads through a buffer tree of three levels
+built by location.
