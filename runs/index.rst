@@ -1,0 +1,52 @@
+.. ===========================================================================
+.. index.rst -- table of flow runs
+.. ===========================================================================
+
+=====================
+Efate-PBUF flow runs
+=====================
+
+The following table lists every flow run that decided something, failed
+ones included. Slack is at SS in ps, with ideal clocks and estimated
+parasitics until the clock tree and routing exist. A dash means that the
+stage was not reached or the figure was not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `synth_classes <synth_classes.rst>`_
+     - 36b2ecd, ab7a423
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 7,005 cells
+   * - `place_stall <place_stall.rst>`_
+     - before c031e74
+     - global placement, repair stalled
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `place_01 <place_01.rst>`_
+     - c031e74
+     - detailed placement
+     - +20.6
+     - 0
+     - --
+     - --
+     - --
+     - 33,977 design
