@@ -18,6 +18,7 @@ model: $(MODEL_BUILD)/pbuf_message.verifier $(MODEL_BUILD)/pbuf_pipeline.verifie
 
 $(MODEL_BUILD)/%.c: model/%.m
 	mkdir -p $(MODEL_BUILD)
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
