@@ -83,7 +83,7 @@ checkout. Each stage is redone when the content of its inputs changes.
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/ | synthesis, floorplan, pins, power grid, scan and placement scripts |
 | signoff/ | sign-off configuration and locked limits |
-| scripts/ | own checks and helpers |
+| scripts/ | own checks and build utilities |
 | tests/ | inputs written for the project's own checks |
 | doc/ | specification, interface, review, model checking |
 | runs/ | run table and records |
