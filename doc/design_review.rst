@@ -9,15 +9,16 @@ Efate-PBUF design review
 1 Result
 ========
 
-The plan was reviewed before design work in four independent passes,
-which were given only the requirements and the plan and worked concrete
-cases through it: ordinary operation (twice, once with a small cycle model
-of the plan's rules), limits and mode changes, and budgets. Only faults
-shown by a failing case were reported, and the plan was then fixed. The following table gives each failing case, its
-severity, the fix or the reason for none, and the test or run that covers
-it. Run names are those of the bench (tb/pbuf_tb.sv, selected by
-``+test=``), of the trace compare (``make trace``), of the protocol models
-(``make model``) and of the flow records in runs/.
+The plan was reviewed before design work in four independent passes, which
+were given only the requirements and the plan and worked concrete cases
+through it: ordinary operation (twice, once with a small cycle model of the
+plan's rules), limits and mode changes, and budgets. Only faults shown by a
+failing case were reported, and the plan was then fixed. The following
+table gives each failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Run names are those of the bench
+(tb/pbuf_tb.sv, selected by ``+test=``), of the trace compare (``make
+trace``), of the protocol models (``make model``) and of the flow records
+in runs/.
 
 .. list-table::
    :header-rows: 1
