@@ -38,83 +38,6 @@ source $root/flow/scan.tcl
 source $root/flow/scan_enable.tcl
 unset_case_analysis [get_ports scan_en]
 
-# ECO room
-# The ECO adds or moves up to 300 cells in the selector. A blockage sized
-# for them at 70% fill is kept beside the selector's registers from here to
-# the ECO, which removes it. Of four places around the registers, the one
-# that global placement left emptiest is taken.
-set block      [ord::get_db_block]
-set dbu        [$block getDbUnitsPerMicron]
-set std_area   0.0
-set std_count  0
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    set std_area [expr { $std_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] }]
-    incr std_count
-  }
-}
-set eco_area   [expr { 300 * $std_area / $std_count / $dbu / $dbu / 0.7 }]
-set eco_height [expr { ceil(sqrt($eco_area / 2) / 0.27) * 0.27 }]
-set eco_width  [expr { ceil($eco_area / $eco_height / 0.054) * 0.054 }]
-
-set selector_x 0.0
-set selector_y 0.0
-set selector_count 0
-foreach inst [$block getInsts] {
-  if { [string match pair_selector.* [$inst getName]] } {
-    set box [$inst getBBox]
-    set selector_x [expr { $selector_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-    set selector_y [expr { $selector_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-    incr selector_count
-  }
-}
-if { $selector_count == 0 } {
-  puts "Error: no pair_selector registers to place the ECO room beside"
-  exit 1
-}
-set selector_x [expr { $selector_x / $selector_count }]
-set selector_y [expr { $selector_y / $selector_count }]
-
-proc occupied_area { x0 y0 x1 y1 } {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set core  [$block getCoreArea]
-  if { $x0 * $dbu < [$core xMin] || $y0 * $dbu < [$core yMin] || $x1 * $dbu > [$core xMax] || $y1 * $dbu > [$core yMax] } {
-    return inf
-  }
-  set used 0.0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set dx [expr { min([$box xMax], $x1 * $dbu) - max([$box xMin], $x0 * $dbu) }]
-    set dy [expr { min([$box yMax], $y1 * $dbu) - max([$box yMin], $y0 * $dbu) }]
-    if { $dx > 0 && $dy > 0 } {
-      if { [[$inst getMaster] isBlock] } {
-        return inf
-      }
-      set used [expr { $used + double($dx) * $dy }]
-    }
-  }
-  return $used
-}
-
-set best {}
-set core [$block getCoreArea]
-foreach {dx dy} [list -1 0 1 0 0 -1 0 1] {
-  set x0 [expr { $selector_x + $dx * ($eco_width + 2.0) - $eco_width / 2 }]
-  set y0 [expr { $selector_y + $dy * ($eco_height + 2.0) - $eco_height / 2 }]
-
-  set x0 [expr { [$core xMin] / double($dbu) + round(($x0 - [$core xMin] / double($dbu)) / 0.054) * 0.054 }]
-  set y0 [expr { [$core yMin] / double($dbu) + round(($y0 - [$core yMin] / double($dbu)) / 0.27) * 0.27 }]
-  set used [occupied_area $x0 $y0 [expr { $x0 + $eco_width }] [expr { $y0 + $eco_height }]]
-  if { $best eq "" || $used < [lindex $best 0] } {
-    set best [list $used $x0 $y0]
-  }
-}
-lassign $best eco_used eco_x eco_y
-create_blockage -region [list $eco_x $eco_y [expr { $eco_x + $eco_width }] [expr { $eco_y + $eco_height }]]
-puts [format "ECO room: %.2f x %.2f um at (%.2f, %.2f), beside the selector at (%.2f, %.2f)" \
-  $eco_width $eco_height $eco_x $eco_y $selector_x $selector_y]
-
 estimate_parasitics -placement
 report_design_area
 write_db $build/3_1_place_gp.odb
@@ -157,8 +80,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Worst paths with their depth in cells
 proc path_summary { paths } {
   foreach path $paths {
-    set start [get_property $path startpoint]
-    set depth [expr { [llength [get_ports -quiet [get_full_name $start]]] ? 0 : -1 }]
+    set depth -1
     foreach point [get_property $path points] {
       if { [get_property [get_property $point pin] direction] eq "output" } {
         incr depth
