@@ -109,8 +109,7 @@ module pbuf
   logic                             queue_nonempty;
   logic [ID_WIDTH-1:0]              queue_tail;
   logic                             queue_tail_eop;
-  logic                             overflow_busy_kept;
-  logic                             overflow_busy_turned;
+  logic                             overflow_busy_next;
 
   logic [FREE_HALF_WIDTH-1:0]       free_count_half0;
   logic [FREE_HALF_WIDTH-1:0]       free_count_half1;
@@ -218,8 +217,7 @@ module pbuf
     .allocate_half0       (allocate_half0),
     .allocate_half1       (allocate_half1),
     .allocate_overflow    (allocate_overflow),
-    .overflow_busy_kept   (overflow_busy_kept),
-    .overflow_busy_turned (overflow_busy_turned),
+    .overflow_busy_next   (overflow_busy_next),
     .link_write           (link_write),
     .link_write_id        (link_write_id),
     .link_write_successor (link_write_successor),
@@ -340,20 +338,18 @@ module pbuf
   pbuf_pair_selector #(
     .CLASSES (CLASSES)
   ) pair_selector (
-    .clk                  (core_clk),
-    .rst                  (core_rst[RESET_SELECTOR]),
-    .ready_half           (ready_half),
-    .ready_overflow       (ready_overflow),
-    .overflow_busy_kept   (overflow_busy_kept),
-    .overflow_busy_turned (overflow_busy_turned),
-    .stored_last          (a2_valid),
-    .credit_available     (credit_available),
-    .eg_credit            (eg_credit),
-    .phase                (phase),
-    .pick                 (pick),
-    .pick_valid           (pick_valid),
-    .pick_port            (pick_port),
-    .pick_queue           (pick_queue)
+    .clk                (core_clk),
+    .rst                (core_rst[RESET_SELECTOR]),
+    .ready_half         (ready_half),
+    .ready_overflow     (ready_overflow),
+    .overflow_busy_next (overflow_busy_next),
+    .credit_available   (credit_available),
+    .eg_credit          (eg_credit),
+    .phase              (phase),
+    .pick               (pick),
+    .pick_valid         (pick_valid),
+    .pick_port          (pick_port),
+    .pick_queue         (pick_queue)
   );
 
   // Link store

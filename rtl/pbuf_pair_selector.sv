@@ -16,10 +16,8 @@ module pbuf_pair_selector
   input  logic [QUEUES-1:0]      ready_half,
   input  logic [QUEUES-1:0]      ready_overflow,
 
-  // Overflow write in the next slot, one cycle ahead, for either turn
-  input  logic                   overflow_busy_kept,
-  input  logic                   overflow_busy_turned,
-  input  logic                   stored_last,
+  // Overflow write in the next slot, one cycle ahead
+  input  logic                   overflow_busy_next,
 
   // Egress credits
   input  logic [PORTS-1:0]       credit_available,
@@ -39,34 +37,26 @@ module pbuf_pair_selector
   // Each port term folds the credit test and the last-port rule into one
   // flop. A port picked this cycle is excluded next cycle whatever its
   // credits, and otherwise a returned credit counts from the next cycle.
-  // The overflow term is registered for both turns of the write port and
-  // the registered store flag selects one, which keeps the admission
-  // compare out of this loop. Each port has its own copies, so that each
+  // The overflow term is registered once per port, so that each copy
   // drives the queues of one port only.
   logic [PORTS-1:0]            port_ok;
   logic [PORTS-1:0]            pointer;
-  (* keep *) logic [PORTS-1:0] free_kept;
-  (* keep *) logic [PORTS-1:0] free_turned;
   (* keep *) logic [PORTS-1:0] overflow_free;
 
   always_ff @(posedge clk)
     if (rst) begin
-      phase       <= 1'b0;
-      port_ok     <= '1;
-      pointer     <= PORTS'(1);
-      free_kept   <= '1;
-      free_turned <= '1;
+      phase         <= 1'b0;
+      port_ok       <= '1;
+      pointer       <= PORTS'(1);
+      overflow_free <= '1;
     end else begin
-      phase       <= !phase;
-      port_ok     <= ~pick_port & (credit_available | eg_credit);
-      free_kept   <= {PORTS{!overflow_busy_kept}};
-      free_turned <= {PORTS{!overflow_busy_turned}};
+      phase         <= !phase;
+      port_ok       <= ~pick_port & (credit_available | eg_credit);
+      overflow_free <= {PORTS{!overflow_busy_next}};
 
       if (pick_valid)
         pointer <= {pick_port[PORTS-2:0], pick_port[PORTS-1]};
     end
-
-  assign overflow_free = stored_last ? free_turned : free_kept;
 
   // Eligibility
   (* keep *) logic [QUEUES-1:0] eligible;

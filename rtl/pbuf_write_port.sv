@@ -53,8 +53,7 @@ module pbuf_write_port
   output logic                           allocate_overflow,
 
   // Pair selector
-  output logic                           overflow_busy_kept,
-  output logic                           overflow_busy_turned,
+  output logic                           overflow_busy_next,
 
   // Link store
   output logic                           link_write,
@@ -158,15 +157,15 @@ module pbuf_write_port
   assign error_sequence = !in_sop && !queue_open && |in_queue;
 
   // Overflow busy in the next cycle
-  // Both outcomes of the turn are offered, and the selector picks one with
-  // the registered store flag. This keeps the admission out of the
-  // selector loop. A stored cell turns to the other half, which takes no
-  // allocation this cycle, so only kept zero flags are needed.
+  // The selector registers this, so its eligibility test starts from a
+  // flop. A stored cell turns to the other half, which takes no allocation
+  // this cycle, so only kept zero flags are needed.
   logic turn_next;
+  logic zero_next_turn;
 
-  assign turn_next            = turn ^ stored;
-  assign overflow_busy_kept   = wr_valid && (turn ? free_zero_kept_half1 : free_zero_kept_half0);
-  assign overflow_busy_turned = wr_valid && (turn ? free_zero_kept_half0 : free_zero_kept_half1);
+  assign turn_next          = turn ^ stored;
+  assign zero_next_turn     = turn_next ? free_zero_kept_half1 : free_zero_kept_half0;
+  assign overflow_busy_next = wr_valid && zero_next_turn;
 
   // Turn, A2 and hold stages
   logic hold_wait;
