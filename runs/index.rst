@@ -50,3 +50,12 @@ stage was not reached or the figure was not measured.
      - --
      - --
      - 33,977 design
+   * - `place_02 <place_02.rst>`_
+     - f215c6d
+     - detailed placement
+     - -112.7
+     - -123.9
+     - --
+     - --
+     - --
+     - 33,955 design

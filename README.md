@@ -15,7 +15,7 @@ trees, routing, GDS and the whole sign-off run are the next work.
 ## Targets and results
 
 The figures below come from commit `c031e74`, as built and checked by
-its CI run, and from the runs named in the last column. Timing after
+its CI run (the RTL and flow of the current commit are the same), and from the runs named in the last column. Timing after
 placement uses estimated parasitics and ideal clocks, and is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -47,7 +47,14 @@ the floorplan, pins, power grid and placement with stitched scan chains.
 Open:
 
 - The selector loop keeps 33.1 ps of setup slack after placement against
-  the 150 ps that the ECO needs.
+  the 150 ps that the ECO needs. An RTL change that raised it to 53.6 ps
+  was reverted, because detailed placement then lost 133 ps on a
+  macro-enable path ([place_02](runs/place_02.rst)); the flow needs a
+  setup repair after detailed placement first.
+- The outer byte lanes' registers sit away from their pins, 8 slew
+  violations remain after detailed placement, and no global route has run.
+- The bench does not compile under Icarus, which the four-state reset
+  simulation will need.
 - Clock trees, routing, GDS, hold repair, the whole `signoff run`, IR drop,
   the scan shift simulation and the four-state reset simulation.
 - Coverage joins CI at RTL freeze (it passes now: 100% of lines and
