@@ -38,6 +38,108 @@ source $root/flow/scan.tcl
 source $root/flow/scan_enable.tcl
 unset_case_analysis [get_ports scan_en]
 
+# ECO room
+# The ECO adds or moves up to 300 cells in the selector. A blockage sized
+# for them at 70% fill is kept beside the selector's registers from here to
+# the ECO, which removes it. Taps and macros are fixed, so the blockage is
+# placed where it holds none of them, at the spot within 20 um of the
+# registers that global placement left emptiest, nearer spots winning ties.
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set core      [$block getCoreArea]
+set std_area  0.0
+set std_count 0
+set selector  {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] } {
+    set std_area [expr { $std_area + double([$master getWidth]) * [$master getHeight] }]
+    incr std_count
+  }
+  if { [string match pair_selector.* [$inst getName]] } {
+    lappend selector $inst
+  }
+}
+if { [llength $selector] == 0 } {
+  puts "Error: no pair_selector registers to place the ECO room beside"
+  exit 1
+}
+set eco_area   [expr { 300 * $std_area / $std_count / $dbu / $dbu / 0.7 }]
+set eco_height [expr { ceil(sqrt($eco_area / 2) / 0.27) * 0.27 }]
+set eco_width  [expr { ceil($eco_area / $eco_height / 0.054) * 0.054 }]
+set selector_x [expr { [tcl::mathop::+ {*}[lmap inst $selector { expr { [[$inst getBBox] xMin] + [[$inst getBBox] xMax] } }]] / 2.0 / [llength $selector] / $dbu }]
+set selector_y [expr { [tcl::mathop::+ {*}[lmap inst $selector { expr { [[$inst getBBox] yMin] + [[$inst getBBox] yMax] } }]] / 2.0 / [llength $selector] / $dbu }]
+
+# Occupancy near the selector in bins of 1.08 um, with taps and macros,
+# the latter grown by their halo, kept as boxes in microns
+set reach 20.0
+set bin   1.08
+set fixed {}
+array set occupancy {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set x0  [expr { [$box xMin] / double($dbu) }]
+  set y0  [expr { [$box yMin] / double($dbu) }]
+  set x1  [expr { [$box xMax] / double($dbu) }]
+  set y1  [expr { [$box yMax] / double($dbu) }]
+  if { $x1 < $selector_x - $reach - $eco_width - 2.16 || $x0 > $selector_x + $reach + $eco_width + 2.16
+       || $y1 < $selector_y - $reach - $eco_height - 2.16 || $y0 > $selector_y + $reach + $eco_height + 2.16 } {
+    continue
+  }
+  if { [[$inst getMaster] isBlock] } {
+    lappend fixed [list [expr { $x0 - 2.16 }] [expr { $y0 - 2.16 }] [expr { $x1 + 2.16 }] [expr { $y1 + 2.16 }]]
+  } elseif { [$inst getPlacementStatus] in {FIRM LOCKED COVER} } {
+    lappend fixed [list $x0 $y0 $x1 $y1]
+  } else {
+    set key [expr { int(floor(($x0 + $x1) / 2 / $bin)) }],[expr { int(floor(($y0 + $y1) / 2 / $bin)) }]
+    set occupancy($key) [expr { [info exists occupancy($key)] ? $occupancy($key) + ($x1 - $x0) * ($y1 - $y0) : ($x1 - $x0) * ($y1 - $y0) }]
+  }
+}
+
+set best {}
+for { set dx -$reach } { $dx <= $reach } { set dx [expr { $dx + 2.16 }] } {
+  for { set dy -$reach } { $dy <= $reach } { set dy [expr { $dy + 2.16 }] } {
+    set x0 [expr { [$core xMin] / double($dbu) + round(($selector_x + $dx - $eco_width / 2 - [$core xMin] / double($dbu)) / 0.054) * 0.054 }]
+    set y0 [expr { [$core yMin] / double($dbu) + round(($selector_y + $dy - $eco_height / 2 - [$core yMin] / double($dbu)) / 0.27) * 0.27 }]
+    set x1 [expr { $x0 + $eco_width }]
+    set y1 [expr { $y0 + $eco_height }]
+    if { $x0 * $dbu < [$core xMin] || $y0 * $dbu < [$core yMin] || $x1 * $dbu > [$core xMax] || $y1 * $dbu > [$core yMax] } {
+      continue
+    }
+    set clear 1
+    foreach box $fixed {
+      lassign $box bx0 by0 bx1 by1
+      if { $bx0 < $x1 && $x0 < $bx1 && $by0 < $y1 && $y0 < $by1 } {
+        set clear 0
+        break
+      }
+    }
+    if { !$clear } {
+      continue
+    }
+    set used 0.0
+    for { set i [expr { int(floor($x0 / $bin)) }] } { $i <= int(floor($x1 / $bin)) } { incr i } {
+      for { set j [expr { int(floor($y0 / $bin)) }] } { $j <= int(floor($y1 / $bin)) } { incr j } {
+        if { [info exists occupancy($i,$j)] } {
+          set used [expr { $used + $occupancy($i,$j) }]
+        }
+      }
+    }
+    set cost [expr { $used + 0.5 * hypot($dx, $dy) }]
+    if { $best eq "" || $cost < [lindex $best 0] } {
+      set best [list $cost $x0 $y0]
+    }
+  }
+}
+if { $best eq "" } {
+  puts "Error: no room free of taps and macros within $reach um of the selector"
+  exit 1
+}
+lassign $best eco_cost eco_x eco_y
+create_blockage -region [list $eco_x $eco_y [expr { $eco_x + $eco_width }] [expr { $eco_y + $eco_height }]]
+puts [format "ECO room: %.2f x %.2f um at (%.2f, %.2f), beside the selector at (%.2f, %.2f)" \
+  $eco_width $eco_height $eco_x $eco_y $selector_x $selector_y]
+
 estimate_parasitics -placement
 report_design_area
 write_db $build/3_1_place_gp.odb
@@ -80,7 +182,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Worst paths with their depth in cells
 proc path_summary { paths } {
   foreach path $paths {
-    set depth -1
+    set start [get_property $path startpoint]
+    set depth [expr { [llength [get_ports -quiet [get_full_name $start]]] ? 0 : -1 }]
     foreach point [get_property $path points] {
       if { [get_property [get_property $point pin] direction] eq "output" } {
         incr depth

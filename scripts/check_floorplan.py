@@ -18,6 +18,7 @@ MIN_ROW_UM = 14.0
 PIN_CHANNEL_UM = 5.0
 ECO_CELLS = 300
 ECO_WINDOW_UM = 5.0
+ECO_REACH_UM = 20.0
 SCAN_CHAINS = 16
 LEGAL_ORIENTS = {"R0", "MY", "MX", "R180"}
 SIGNAL_LAYERS = ("M2", "M7")
@@ -263,6 +264,26 @@ def check_eco_room(report, block, dbu):
     report.item("keepouts.eco_room", free >= need,
                 f"{free:.0f} um2 free beside {len(selector)} selector cells, "
                 f"{need:.0f} um2 needed for {ECO_CELLS} cells")
+
+    # The room is held by a placement blockage beside the selector's
+    # registers, sized for the ECO's cells at the design's mean cell area.
+    cells = [inst for inst in block.getInsts() if not is_macro(inst)]
+    cell_mean = sum(area_um2(inst, dbu) for inst in cells) / len(cells)
+    centre_x = sum((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 for inst in selector) / len(selector)
+    centre_y = sum((inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 for inst in selector) / len(selector)
+    reach = round(ECO_REACH_UM * dbu)
+    held = []
+    for blockage in block.getBlockages():
+        box = box_tuple(blockage.getBBox())
+        near = box[0] - reach <= centre_x <= box[2] + reach and box[1] - reach <= centre_y <= box[3] + reach
+        area = (box[2] - box[0]) * (box[3] - box[1]) / dbu / dbu
+        inside = [inst.getName() for inst in cells if inst.isPlaced() and overlaps(box_tuple(inst.getBBox()), box)]
+        if near and not blockage.isSoft() and area >= ECO_CELLS * cell_mean and not inside:
+            held.append(area)
+    report.item("keepouts.eco_blockage", bool(held),
+                f"blockage of {held[0]:.0f} um2 within {ECO_REACH_UM} um of the selector, free of cells, "
+                f"{ECO_CELLS * cell_mean:.0f} um2 needed" if held else
+                f"no empty blockage of {ECO_CELLS * cell_mean:.0f} um2 within {ECO_REACH_UM} um of the selector")
 
 
 # Utilization and outline
