@@ -22,8 +22,9 @@ global_connect
 # Global placement
 set density 0.60
 # Timing-driven placement runs repair_design while the scan inputs still
-# share one tie net and scan_en one wire, where it stalls, so placement is
-# routability-driven and timing is repaired after the chains are stitched.
+# share one tie net and scan_en one wire, where it stalls, so this first
+# placement is routability-driven and only orders the chains and groups the
+# enable tree by location.
 global_placement \
   -routability_driven \
   -density      $density \
@@ -37,6 +38,17 @@ global_placement \
 source $root/flow/scan.tcl
 source $root/flow/scan_enable.tcl
 unset_case_analysis [get_ports scan_en]
+
+# Timing-driven placement
+# With the chains and the enable tree in place, the design is placed again
+# from the start, timing- and routability-driven, so that the chains and
+# the tree are placed with the logic and the selector loop is weighted.
+global_placement \
+  -timing_driven \
+  -routability_driven \
+  -density      $density \
+  -pad_left     1 \
+  -pad_right    1
 
 # ECO room
 # The ECO adds or moves up to 300 cells in the selector. A blockage sized
