@@ -140,3 +140,73 @@ in runs/.
      - The queue table keeps a start flag per queue, set from the end flag
        of the cell sent last or from the arrival that becomes the head.
      - bench packet checks in every run
+
+2 Second review
+===============
+
+A second review worked six cases through the RTL, the interface and the
+reference model as built. Each case was traced cycle by cycle with the
+RTL's signal names. Four did not hold on the design, one led to a rule on
+chip integration, and one restates finding 13. The following table gives
+the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A cell allocated to the overflow store in A1 waits in the hold stage
+       for its turn half's write phase, and is written in the cycle of an
+       overflow read picked while the turn half's count had risen to 1.
+     - none
+     - None needed. An overflow cell is written in A2 and never held
+       (``hold_wait`` requires a half id), and its A1 cycle blocks overflow
+       heads for exactly that slot. A freed cell reaches the count at the
+       end of P+2, not P+1.
+     - ``test=overflow``, ``overflow_conflict.case``, the model's check
+       that no store is read and written in one cycle
+   * - 16
+     - A full half's count rises to 1 before its free index can supply the
+       freed cell, so an arrival uses an invalid index or goes to the
+       overflow store while the selector allows an overflow read.
+     - none
+     - None needed. A store whose count is zero takes the released cell as
+       its index at the same edge as the count rises, and the destination
+       and the overflow rule read the same registered zero flag.
+     - ``overflow_conflict.case`` (refill of an empty half with an overflow
+       head waiting), ``test=workload``
+   * - 17
+     - The skew between the ``core_clk`` and ``reg_clk`` pins had no limit.
+     - minor
+     - The interface limits it to 20 ps as a requirement on chip
+       integration, and the constraints add it to the setup and hold
+       uncertainty between the domains.
+     - timing sign-off of the crossing paths
+   * - 18
+     - With one active class per port, the tile falls below 400 Gb/s.
+     - serious, structure kept
+     - As finding 13. A successor prefetch is not built.
+     - ``test=one_class``
+   * - 19
+     - A continuation cell that reaches a queue with no open packet, after a
+       core reset or after a first cell dropped for space, has no outcome.
+     - none
+     - None needed. Such a cell is dropped and counted in
+       ``ERR_SEQUENCE``. A first cell dropped for space leaves its packet
+       open, as the interface states. Every valid cell in A1 returns its
+       credit, whatever its outcome.
+     - ``test=protocol``, ``admission_errors.case``, ``reset_width.case``
+   * - 20
+     - A reset pulse of one cycle lets a neighbour restart while the block
+       still returns credits or accepts an AXI4-Lite read.
+     - none
+     - None needed. Pulses shorter than three cycles are not allowed, and at
+       three cycles every output is low from the neighbours' first cycle
+       out of reset. The interface now gives the cycles and the rule that a
+       neighbour treats every cycle with the pin low as reset.
+     - ``reset_width.case``, ``test=core_reset``, ``test=reg_reset``

@@ -97,6 +97,13 @@ source. Its rising edges coincide with every other rising edge of
 them are timed at one ``core_clk`` period. Nothing in the block is
 asynchronous.
 
+The skew between the ``core_clk`` and ``reg_clk`` pins must not exceed
+20 ps in either direction at any corner. This is a requirement on chip
+integration, because the block balances its two clock trees from the
+pins and cannot correct skew that arrives at them. The block's
+constraints add the 20 ps to the setup and hold uncertainty of every path
+between the two clocks.
+
 The mode is set by ``scan_en``, as the following table shows.
 
 ==========  ============  ========================  ========================
@@ -109,7 +116,10 @@ Mode        ``scan_en``   ``core_clk``              ``reg_clk``
 In ``shift`` every clock gate is open and no memory is enabled, so shifting
 writes no memory. The content of the flops after a shift is the shifted
 pattern. The scan chains are stitched after synthesis. In the RTL,
-``scan_out`` is driven low and ``scan_in`` is unread.
+``scan_out`` is driven low and ``scan_in`` is unread. In the layout each
+``scan_out`` bit is the inverted output of its chain's last flop, which may
+hold no reset value, so ``scan_out`` is defined only in ``shift`` and may
+be unknown in ``func`` after a reset.
 
 4 Write port
 ============
@@ -129,7 +139,9 @@ The rule is exact, because credit timing is seen at the port. Let
 ``wr_credit`` was high, minus the number of valid cells whose A1 cycle
 (section 4.3) came before t, and never below zero. It is kept as
 ``owed(t+1) = max(0, owed(t) + wr_credit(t+1) - a1_valid(t))`` and cleared
-by the core reset. Let ``space(t)`` be ``min(free0, free1) + free_ovf``,
+by the core reset. Every valid cell counts in A1 whatever its outcome in
+section 4.2, so the credit of a dropped cell is returned as soon as the
+space allows it. Let ``space(t)`` be ``min(free0, free1) + free_ovf``,
 the registered free counts at the start of cycle t (section 6.2). Then
 ``wr_credit`` is high in cycle t+1 exactly when the internal core reset is
 inactive in cycle t and ``owed(t) < space(t)``.
@@ -144,7 +156,9 @@ A cell is on the write bus in the cycle where ``wr_valid`` is high. That
 cycle is called A0. Its queue is ``q = wr_port * CLASSES + wr_class``.
 Cells of one packet reach a queue contiguously, and packets of different
 queues may interleave. Each queue has a packet state of two bits, *open*
-and *dropping*, both cleared by the core reset.
+and *dropping*, both cleared by the core reset. After the core reset no
+packet is open, so a continuation cell sent before a first cell is
+dropped by the third row of the table below.
 
 Each cell is handled by exactly one row of the following table, the first
 that applies.
@@ -180,8 +194,10 @@ half's registered free count is not zero, else to the overflow store if its
 free count is not zero. The turn bit is cleared by the core reset and
 toggles with every stored cell. A cell that finds no space is dropped and
 counted in ``ERR_SPACE``, its packet state updated as if it had been
-stored. A stored cell is counted in ``ARRIVALS[q]``. After a cell with
-``wr_eop`` high, *open* and *dropping* clear.
+stored. A first cell dropped for space therefore leaves its packet open,
+and the packet's later cells are stored if they find space, with the
+flags of section 5.2. A stored cell is counted in ``ARRIVALS[q]``. After a
+cell with ``wr_eop`` high, *open* and *dropping* clear.
 
 4.3 Write pipeline
 ------------------
@@ -190,8 +206,9 @@ The cell is registered at the pins at the end of A0. In A1 it is checked,
 admitted and given a cell, and the queue and its link are updated. Its data
 is written in A2. A cell bound for a half whose write phase is not A2 waits
 one cycle in a hold stage and is written in A3. A cell bound for the
-overflow store is always written in A2. A stored cell may be picked from
-the cycle in which its data is written, at the earliest.
+overflow store is always written in A2 and never waits, whatever the
+phase. A stored cell may be picked from the cycle in which its data is
+written, at the earliest.
 
 5 Read port
 ===========
@@ -218,7 +235,9 @@ A queue is eligible in cycle P when all of the following hold.
    write phase), or it is in the overflow store and the overflow store is
    free in P+1. The overflow store is not free in P+1 when a valid cell is
    in A1 in cycle P and the registered free count of the turn half is zero
-   at the start of P, whatever that cell's outcome.
+   at the start of P, whatever that cell's outcome. This is the count by
+   which that cell's destination is chosen (4.2.2), and only a cell in A1
+   in P can write the overflow store in P+1 (4.3).
 4. Its port differs from the port picked in cycle P-1, if there was a pick
    in P-1. A cycle without a pick excludes no port in the next one.
 5. Its port's egress credit count at the start of P plus the registered
@@ -381,16 +400,30 @@ Reset              Outcome
                    Traffic continues.
 =================  ===========================================================
 
-``core_rst_n`` must stay low for at least three cycles, and ``reg_rst_n``
-for at least three ``reg_clk`` cycles, so that the neighbours are still in
-reset while the internal reset takes hold.
-
 The crossbar's credit count and the egress pipeline share ``core_rst_n``,
-and the AXI4-Lite master shares ``reg_rst_n``. For the two cycles between
-the pin and the internal reset, the block may still return a credit or
-send a cell, which the neighbours, already in reset, ignore. A transfer
-presented in the first cycle after a reset pin rises waits for its
-handshake or its credit and is then handled as in any other cycle.
+and the AXI4-Lite master shares ``reg_rst_n``. A neighbour that shares a
+reset pin must treat every cycle in which the pin is low as a reset cycle,
+in which it ignores the block's outputs and starts no transfer.
+
+``core_rst_n`` must stay low for at least three cycles, and ``reg_rst_n``
+for at least three ``reg_clk`` cycles. With the pin low in cycles R to
+R+W-1, the outputs are as given in the following table.
+
+==================  ===============  ========================================================
+Cycles              Internal reset   ``wr_credit``, ``rd_valid``, AXI4-Lite ready and valid
+==================  ===============  ========================================================
+R+1 and R+2         from R+2         may still be high, while the neighbours are in reset
+R+3 to R+W+2        to R+W+1         low
+==================  ===============  ========================================================
+
+With W at least 3, the neighbours restart in R+W, when the outputs are
+already low, and they stay low until after the internal reset ends. A
+shorter pulse is not allowed: with W = 1, a credit returned in R+1 or R+2
+would be counted by the crossbar and then cleared from the credits owed,
+and an AXI4-Lite read accepted in R+1 would never be answered. The cycles
+of the ``reg_rst_n`` rows are ``reg_clk`` cycles. A transfer presented in
+the first cycle after a reset pin rises waits for its handshake or its
+credit and is then handled as in any other cycle.
 
 8 Collisions
 ============
@@ -410,6 +443,9 @@ one or two cycles later                                     lost or sent twice.
 Two cells of one queue, or of two queues, share a link      Both links hold, and each queue sends its cells in
 word, and one is read while the other is written            order.
 A freed cell is given out again                             Never before its read: it is free from P+3.
+A cell picked from a full half is free from P+3, and a      The cell is stored in that half, and an overflow
+cell bound for that half is in A1 in P+3                    head may be picked in P+3, because the count is
+                                                            not zero (5.1, rule 3).
 A cell is sent without a credit and finds no space          It is dropped and counted in ``ERR_SPACE``; no
                                                             stored cell changes.
 An egress credit is returned in the cycle a pick uses one   Both count, and the returned credit enables picks

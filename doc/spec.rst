@@ -104,9 +104,12 @@ registered free count is not zero, else the overflow store if its count is
 not zero, and its cell is the store's registered free index. At the
 end of A1 the queue table, the link entry of the old tail, the free map and
 the counters are updated, and the cell moves with its data to the A2
-register. In A2 the data is written if the destination is the overflow
+register. The destination travels with the cell as the overflow bit of
+its id. In A2 the data is written if the destination is the overflow
 store or the half whose write phase is A2, and otherwise moves to the hold
-register and is written in A3. The A2 and hold registers never write the
+register and is written in A3. The hold register therefore never holds an
+overflow cell, and every overflow write is the A2 write of the cell that
+was in A1 one cycle before. The A2 and hold registers never write the
 same half in one cycle, because consecutive stored cells alternate halves:
 a cell that follows a waiting one is bound for the other half and waits
 too, or goes to the overflow store.
@@ -121,13 +124,21 @@ the count at the end of P+2, so it can be given out from P+3. An allocated
 cell leaves the count at the end of A1 and the bitmap one cycle later, and
 a register names it in between so that the search never offers it again.
 
+The count and the index are registered at the same edge. A store whose
+count is zero takes the cell released in that cycle as its index, so the
+count never rises from zero ahead of an index that can supply the cell.
+The destination choice in A1 and the selector's overflow rule both read
+the registered zero flag of the count, never the index.
+
 A half is never allocated in two cycles running, because the turn
 alternates, so its next free index is searched over two cycles. The first
 registers the lowest candidate of each group of 16 cells, and the second
 picks a group. The index is therefore some free cell, not always the
-lowest. The overflow store can be allocated in every cycle, so its search
-takes one cycle, with both outcomes of the allocation prepared and the
-late allocate signal selecting between them.
+lowest. In the cycle after an allocation the index still names the cell
+just allocated, and the half cannot be allocated in that cycle. The
+overflow store can be allocated in every cycle, so its search takes one
+cycle, with both outcomes of the allocation prepared and the late allocate
+signal selecting between them.
 
 4.3 Queue table and pair selector
 ---------------------------------
@@ -215,7 +226,12 @@ Case                                        Mechanism
 ==========================================  ================================================
 Overflow write meets an overflow read       Overflow heads are ineligible for slot P+1 when
                                             A1 holds a valid cell and the turn half's
-                                            registered free count is zero
+                                            registered free count is zero; an overflow
+                                            cell is written in A2 and never held
+Count of a full half rises while a cell     The released cell becomes the index at the
+for that half is in A1                      edge where the count rises, and both the
+                                            destination and the overflow rule read the
+                                            same registered zero flag
 Arrival to a queue emptied by a pick        Becomes the head directly, no link written
 R2 head write after an emptying pick        Suppressed by the flag carried from the pick
 Link read meets a masked write to the       Bits outside the mask read as stored
@@ -312,7 +328,7 @@ Write bus and resets, pin to flop  615 ps    1,066.7 - 420 - 32
 Egress credits, pin to flop        505 ps    1,066.7 - 530 - 32
 Read bus and credit, flop to pin   585 ps    1,066.7 - 450 - 32
 AXI4-Lite, each way                1,141 ps  2,133.4 - 960 - 32
-Core to register domain            1,035 ps  one core period less uncertainty
+Core to register domain            1,015 ps  1,066.7 - 32 - 20 of pin skew
 Cell macro read, R1 to R2 flop     795 ps    1,035 - 218 x 1.1 (macro clock to output, typical, 10% derate)
 Selector loop logic                795 ps    1,035 - 150 reserve - about 90 of flop clock-to-output and setup
 =================================  ========  ===================================
@@ -323,7 +339,10 @@ the channels leave room to buffer.
 
 The clock trees follow architecture section 9: the register tree of
 ``core_clk`` first, the macro clock pins hung on it afterwards, and
-``reg_clk`` balanced to ``core_clk`` at the crossing registers.
+``reg_clk`` balanced to ``core_clk`` at the crossing registers. The chip
+keeps the skew between the two clock pins within the 20 ps that the
+interface allows, and the constraints add it to the setup and hold
+uncertainty of the paths between the domains.
 
 9 Power
 =======
