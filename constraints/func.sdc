@@ -14,6 +14,14 @@ create_clock -name reg_clk  -period 2133.4 [get_ports reg_clk]
 set_clock_uncertainty -setup 32 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# The two clock pins may arrive up to 20 ps apart on the chip, the limit
+# that the integration notes set, so paths between the clocks carry that
+# skew on top of the uncertainty of each.
+set_clock_uncertainty -setup 52 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_clock_uncertainty -setup 52 -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+set_clock_uncertainty -hold  28 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_clock_uncertainty -hold  28 -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+
 # --------------------------------------------------------------------------
 # Mode
 # --------------------------------------------------------------------------

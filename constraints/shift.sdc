@@ -13,6 +13,12 @@ create_clock -name reg_clk  -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 32 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# The two clock pins may arrive up to 20 ps apart, as in functional mode.
+set_clock_uncertainty -setup 52 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_clock_uncertainty -setup 52 -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+set_clock_uncertainty -hold  28 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_clock_uncertainty -hold  28 -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+
 # --------------------------------------------------------------------------
 # Mode
 # --------------------------------------------------------------------------
