@@ -8,7 +8,7 @@ BUILD   := build/pbuf
 CONFIG  := signoff/pbuf.toml
 RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all ci test bench trace model-cases signoff early clean-flow
+.PHONY: all ci test bench trace model-cases signoff own-checks early clean-flow
 
 all: place
 
@@ -26,6 +26,18 @@ $(BUILD)/stamps/floorplan: FORCE
 
 $(BUILD)/stamps/place: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/place.tcl flow/scan.tcl flow/scan_enable.tcl flow/picture.py
+
+$(BUILD)/stamps/cts: FORCE
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/cts.tcl
+
+$(BUILD)/stamps/cts_repair: FORCE
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/cts_repair.tcl constraints/func.sdc
+
+$(BUILD)/stamps/route: FORCE
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/route.tcl constraints/func.sdc
+
+$(BUILD)/stamps/droute: FORCE
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/detail_route.tcl
 
 SYNTH_RTL := $(RTL)
 
@@ -52,8 +64,25 @@ ci test:
 	bash scripts/ci.sh
 
 # Whole sign-off
-signoff: place
-	signoff run $(CONFIG)
+# The block is rebuilt to GDS, judged by the sign-off command, and then
+# held to the targets that the command does not measure.
+SIGNOFF_OUT := build/signoff/pbuf
+
+signoff: gds
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 | tee build/signoff.log; \
+	  grep -q '^SIGNOFF PASS' build/signoff.log; echo $$? > build/signoff.status
+	$(MAKE) own-checks
+	@test "$$(cat build/signoff.status)" = 0 || { echo "signoff: the command did not pass"; exit 1; }
+
+# Own checks of the routed block
+own-checks: $(BUILD)/6_final.odb
+	bash scripts/reset_sim.sh
+	python3 scripts/scan_shift.py $(BUILD)/6_final.odb --chains $(BUILD)/reports/scan_chains.txt --out build/scan_shift_final
+	python3 scripts/cell_report.py $(BUILD)/6_final.v --max-slvt-pct 32 --output $(BUILD)/reports/final_cells.txt
+	CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss.spef CLOCK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff.spef \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl | tee $(BUILD)/reports/clock_report.txt
+	$(OPENROAD) -python -exit scripts/check_floorplan.py \
+	  --floorplan $(BUILD)/2_floorplan.odb --placed $(BUILD)/3_2_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)

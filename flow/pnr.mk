@@ -9,11 +9,19 @@ OPENROAD    ?= openroad
 
 export PNR_BUILD PNR_NETLIST PNR_SDC
 
-.PHONY: floorplan place check-floorplan
+.PHONY: floorplan place cts route droute final gds check-floorplan
 
 floorplan: $(PNR_BUILD)/2_floorplan.odb
 
 place: $(PNR_BUILD)/3_2_place.odb
+
+cts: $(PNR_BUILD)/4_2_cts.odb
+
+route: $(PNR_BUILD)/5_1_grt.odb
+
+droute: $(PNR_BUILD)/6_final.odb
+
+final gds: $(PNR_BUILD)/6_final.gds
 
 # --------------------------------------------------------------------------
 # Floorplan, pins and power grid
@@ -34,6 +42,53 @@ $(PNR_BUILD)/3_2_place.odb: $(PNR_BUILD)/2_floorplan.odb $(PNR_BUILD)/stamps/pla
 	$(OPENROAD) -no_init -exit flow/place.tcl > $(PNR_BUILD)/logs/3_place.log 2>&1 \
 	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/3_place.log | tail -20; rm -f $@; exit 1; }
 	test -f $@
+
+# --------------------------------------------------------------------------
+# Clock trees and repair
+# --------------------------------------------------------------------------
+
+$(PNR_BUILD)/4_1_cts.odb: $(PNR_BUILD)/3_2_place.odb $(PNR_BUILD)/stamps/cts
+	$(OPENROAD) -no_init -exit flow/cts.tcl > $(PNR_BUILD)/logs/4_1_cts.log 2>&1 \
+	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/4_1_cts.log | tail -20; rm -f $@; exit 1; }
+	test -f $@
+
+$(PNR_BUILD)/4_2_cts.odb: $(PNR_BUILD)/4_1_cts.odb $(PNR_BUILD)/stamps/cts_repair
+	$(OPENROAD) -no_init -exit flow/cts_repair.tcl > $(PNR_BUILD)/logs/4_2_cts_repair.log 2>&1 \
+	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/4_2_cts_repair.log | tail -20; rm -f $@; exit 1; }
+	test -f $@
+
+# --------------------------------------------------------------------------
+# Routing, fill and GDS
+# --------------------------------------------------------------------------
+
+$(PNR_BUILD)/5_1_grt.odb: $(PNR_BUILD)/4_2_cts.odb $(PNR_BUILD)/stamps/route
+	$(OPENROAD) -no_init -exit flow/route.tcl > $(PNR_BUILD)/logs/5_1_grt.log 2>&1 \
+	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/5_1_grt.log | tail -20; rm -f $@; exit 1; }
+	test -f $@
+
+$(PNR_BUILD)/6_final.odb: $(PNR_BUILD)/5_1_grt.odb $(PNR_BUILD)/stamps/droute
+	$(OPENROAD) -no_init -exit flow/detail_route.tcl > $(PNR_BUILD)/logs/5_2_route.log 2>&1 \
+	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/5_2_route.log | tail -20; rm -f $@; exit 1; }
+	test -f $@
+
+# The layout's own LEF views are read from the DEF's folder, so the
+# technology file is written there with paths relative to it.
+ASAP7        := $(FLOW_HOME)/platforms/asap7
+ASAP7_LEFS   := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64,$(ASAP7)/lef/$(macro).lef)
+ASAP7_GDS    := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PNR_BUILD)/6_final.gds: $(PNR_BUILD)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(PNR_BUILD)/klayout.lyt --lef-files $(ASAP7_LEFS) --reference-dir $(PNR_BUILD)
+	# The macros have abstracts only, so their cells stay empty in the GDS.
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pbuf -rd in_def=$(PNR_BUILD)/6_final.def \
+	  -rd in_files="$(ASAP7_GDS)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd tech_file=$(PNR_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(PNR_BUILD)/logs/6_gds.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
 
 # --------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -1,0 +1,298 @@
+# ===========================================================================
+# cts.tcl -- clock trees, macro clock pins and reg_clk balance
+# ===========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_design $build/3_2_place.odb
+read_constraints $sdc_func
+unset_case_analysis [get_ports scan_en]
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Macro clock pins off the tree
+# The tree builder would give the twelve macros a tree of their own with
+# its own insertion delay. They are taken off before the tree is built and
+# hung on register leaves after it, so that macros and flops see one delay.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getName] ni {clk rclk wclk} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getName] ne "core_clk" } {
+      puts "Error: macro [$inst getName] clock pin is not on core_clk"
+      exit 1
+    }
+    $iterm disconnect
+    lappend macro_clocks $iterm
+  }
+}
+puts "Clock: [llength $macro_clocks] macro clock pins taken off core_clk"
+if { [llength $macro_clocks] != 14 } {
+  puts "Error: expected 14 macro clock pins, one on each cell macro and two on each link macro"
+  exit 1
+}
+
+# Tree
+# Clock buffers are LVT, which keeps the insertion delay near 300 ps at
+# SS without spending the SLVT share. The wire estimate is M5's, set in
+# the setup.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis \
+  -root_buf                     BUFx12f_ASAP7_75t_L \
+  -buf_list                     $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size         24 \
+  -sink_clustering_max_diameter 40 \
+  -balance_levels \
+  -repair_clock_nets
+detailed_placement
+
+source $root/flow/clock_latency.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Tree nets
+# A leaf drives flops. It is free when no clock gate stands above it.
+proc clock_source { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    if { [$net getName] in {core_clk reg_clk} } {
+      return [$net getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return gated
+    }
+    set input [$inst findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set free_leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if { [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
+      incr flops
+    }
+  }
+  if { $flops > 0 && [clock_source $net] eq "core_clk" } {
+    lappend free_leaves $net
+  }
+}
+puts "Clock: [llength $free_leaves] free core_clk leaves"
+if { [llength $free_leaves] == 0 } {
+  puts "Error: no free core_clk leaf"
+  exit 1
+}
+set free_flops {}
+foreach net $free_leaves {
+  lappend free_flops {*}[flops_below $net]
+}
+set free_mean [mean_latency $free_flops core_clk ss]
+puts [format "Clock: mean latency of the free core_clk flops %.1f ps" $free_mean]
+
+# Gated branches
+# The ten clock gates drive the byte lanes' port registers from a shallow
+# tree of their own. Buffers ahead of each gate bring its flops to the
+# free flops' mean.
+set step 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set flops [flops_below $gated_net]
+  set mean [mean_latency $flops core_clk ss]
+  set added 0
+  while { $free_mean - $mean > 12.0 && $added < 12 } {
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    insert_buffer \
+      -buffer_cell BUFx4_ASAP7_75t_L \
+      -load_pins   [get_pins [$inst getName]/CLK] \
+      -location    [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name clock_gate_balance_$step \
+      -net_name    clock_gate_balance_net_$step
+    incr step
+    incr added
+    estimate_parasitics -placement
+    set mean [mean_latency $flops core_clk ss]
+  }
+  puts [format "Clock: %-40s %4d flops, %2d buffers, mean %.1f ps" [$inst getName] [llength $flops] $added $mean]
+}
+detailed_placement
+
+# Macro clock pins
+# Each macro gets a buffer beside its clock pins, which keeps their slew
+# low, fed through a repeater from a tree net. The repeater starts at the
+# net above the leaf nearest to the macro, placed at that net's pin that
+# lies nearest, and moves up one level while the macro comes out more than
+# 30 ps after the free flops' mean, since the long wire to a macro adds
+# delay that the flops do not see.
+proc nearest_pin { net x y } {
+  set best {}
+  set best_distance 1e18
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr { abs($pin_x - $x) + abs($pin_y - $y) }]
+    if { $distance < $best_distance } {
+      set best [list $pin_x $pin_y]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc parent_net { net } {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    return ""
+  }
+  set input [[$driver getInst] findITerm A]
+  if { $input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getName] in {core_clk reg_clk} } {
+    return ""
+  }
+  return [$input getNet]
+}
+
+set macro_groups {}
+foreach iterm $macro_clocks {
+  dict lappend macro_groups [[$iterm getInst] getName] $iterm
+}
+set core_mean [mean_latency $free_flops core_clk ss]
+set index 0
+dict for {name iterms} $macro_groups {
+  set box [[lindex $iterms 0] getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+
+  set leaf ""
+  set leaf_distance 1e18
+  foreach candidate $free_leaves {
+    lassign [[$candidate getFirstOutput] getAvgXY] found x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $distance < $leaf_distance } {
+      set leaf $candidate
+      set leaf_distance $distance
+    }
+  }
+  set source [parent_net $leaf]
+
+  set repeater [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] macro_clock_repeater_$index]
+  set link     [odb::dbNet_create $block macro_clock_link_$index]
+  set buffer   [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] macro_clock_buffer_$index]
+  set net      [odb::dbNet_create $block macro_clock_net_$index]
+  $link setSigType CLOCK
+  $net setSigType CLOCK
+  [$repeater findITerm A] connect $source
+  [$repeater findITerm Y] connect $link
+  [$buffer findITerm A] connect $link
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  set offset [expr { [[$block findInst $name] getOrient] in {MY R180} ? 2.5 : -2.5 }]
+  $buffer setLocation [expr { int($pin_x + $offset * $dbu) }] $pin_y
+  $buffer setPlacementStatus PLACED
+  lassign [nearest_pin $source $pin_x $pin_y] x y
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+
+  estimate_parasitics -placement
+  set clock_pin [sta::find_pin $name/[[[lindex $iterms 0] getMTerm] getName]]
+  set latency [mean_latency [list $clock_pin] core_clk ss]
+  set moves 0
+  while { $latency - $core_mean > 30.0 && $moves < 4 } {
+    set above [parent_net $source]
+    if { $above eq "" } {
+      break
+    }
+    set source $above
+    [$repeater findITerm A] disconnect
+    [$repeater findITerm A] connect $source
+    lassign [nearest_pin $source $pin_x $pin_y] x y
+    $repeater setLocation $x $y
+    incr moves
+    estimate_parasitics -placement
+    set latency [mean_latency [list $clock_pin] core_clk ss]
+  }
+  set delays 0
+  while { $core_mean - $latency > 15.0 && $delays < 8 } {
+    lassign [[$repeater findITerm A] getAvgXY] found x y
+    insert_buffer \
+      -buffer_cell BUFx4_ASAP7_75t_L \
+      -load_pins   [get_pins [$repeater getName]/A] \
+      -location    [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name [$repeater getName]_delay_$delays \
+      -net_name    [$repeater getName]_delay_net_$delays
+    incr delays
+    estimate_parasitics -placement
+    set latency [mean_latency [list $clock_pin] core_clk ss]
+  }
+  puts [format "Clock: %-48s from %-32s %d levels up, %d delay buffers, %.1f ps against %.1f ps" \
+    $name [$source getName] $moves $delays $latency $core_mean]
+  incr index
+}
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reg_clk balance
+# The register clock has a few hundred sinks and so a shallower tree than
+# core_clk. Buffers at its root make up the difference in mean register
+# latency at SS, so that paths between the clocks see little skew.
+set core_latency [mean_clock_arrival core_clk ss]
+set reg_latency  [mean_clock_arrival reg_clk ss]
+puts [format "Clock: mean register latency core_clk %.1f ps, reg_clk %.1f ps" $core_latency $reg_latency]
+
+set root_x 0
+set root_y 0
+foreach bterm [[$block findNet reg_clk] getBTerms] {
+  lassign [$bterm getFirstPinLocation] found root_x root_y
+}
+# Each buffer adds about 25 ps, so the first estimate places all but the
+# last one or two at once.
+set added 0
+while { $core_latency - $reg_latency > 12.0 && $added < 12 } {
+  set count [expr { max(1, int(($core_latency - $reg_latency) / 25.0) - 1) }]
+  for { set step 0 } { $step < $count } { incr step } {
+    insert_buffer \
+      -buffer_cell BUFx4_ASAP7_75t_L \
+      -net         [get_nets reg_clk] \
+      -location    [list [expr { $root_x / double($dbu) }] [expr { $root_y / double($dbu) + 3.0 + $added }]] \
+      -buffer_name reg_clk_balance_$added \
+      -net_name    reg_clk_balance_net_$added
+    incr added
+  }
+  estimate_parasitics -placement
+  set reg_latency [mean_clock_arrival reg_clk ss]
+  puts [format "Clock: %d balance buffers, reg_clk mean latency %.1f ps" $added $reg_latency]
+}
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -include_internal_latency
+
+write_db $build/4_1_cts.odb

@@ -1,0 +1,55 @@
+# ===========================================================================
+# route.tcl -- global route and repair on its parasitics
+# ===========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_design $build/4_2_cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+set reports $build/reports
+file mkdir $reports
+
+# Global route
+global_route \
+  -congestion_iterations   100 \
+  -congestion_report_file  $reports/5_1_congestion.rpt \
+  -verbose
+write_db $build/5_1_grt_first.odb
+
+estimate_parasitics -global_routing
+puts "Global route, before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Repair on global route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement 100
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_drv.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -max_passes 100
+repair_timing -hold  -hold_margin 8 -max_buffer_percent 30 -allow_setup_violations
+global_route -start_incremental
+detailed_placement -max_displacement 100
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+puts "Global route, after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_drv.rpt
+
+write_guides $build/route.guide
+write_db $build/5_1_grt.odb
