@@ -281,6 +281,14 @@ module pbuf_tb;
   int           cov_thr_same;
   int           cov_thr_next;
   int           cov_rw_same_edge;
+  int           cov_full_pick    [2][6][2];
+  int           cov_full_blocked [2][6];
+  int           cov_held_overflow [2];
+  int           full_pick_cycle  [2];
+  bit           held_last;
+  int           window_credits;
+  int           window_cells;
+  int           window_axi;
   int           empty_pick_cycle  [MAX_QUEUES];
   int           last_first_cycle  [MAX_QUEUES];
   int           thr_change_cycle  [MAX_QUEUES];
@@ -427,6 +435,8 @@ module pbuf_tb;
     err_sequence    = 0;
     err_egress      = 0;
     link_read_valid = 0;
+    held_last       = 0;
+    full_pick_cycle = '{-100, -100};
     pred_wr_credit  = 0;
     pred_rd_valid   = 0;
     pred_rd_port    = 0;
@@ -507,12 +517,17 @@ module pbuf_tb;
     // Pick
     overflow_busy = a1_valid && (free_count[int'(turn)] == 0);
     pick_q        = select_pick(overflow_busy);
+    if (pick_q >= 0 && cell_at(pick_q, 0).store != 2'(STORE_OVERFLOW)
+        && free_count[int'(cell_at(pick_q, 0).store)] == 0)
+      full_pick_cycle[int'(cell_at(pick_q, 0).store)] = cycle;
     if (overflow_busy) begin
       int unblocked;
       unblocked = select_pick(0);
       if (unblocked != pick_q) begin
         cov_ovf_conflict++;
         conflict_queues[unblocked] = 1;
+        if (cycle - full_pick_cycle[int'(turn)] <= 5)
+          cov_full_blocked[int'(turn)][cycle - full_pick_cycle[int'(turn)]]++;
       end
     end
 
@@ -629,11 +644,16 @@ module pbuf_tb;
         expect_push(a1_q, int'(in_cell.tag));
         sb_queue_of[int'(in_cell.tag)] = a1_q;
         arrivals[a1_q]++;
-        turn = !turn;
         if (a1_dest == STORE_OVERFLOW)
           cov_ovf_stored++;
+        if (cycle - full_pick_cycle[int'(turn)] <= 5)
+          cov_full_pick[int'(turn)][cycle - full_pick_cycle[int'(turn)]][int'(a1_dest == STORE_OVERFLOW)]++;
+        if (a1_dest == STORE_OVERFLOW && held_last)
+          cov_held_overflow[int'(turn)]++;
+        turn = !turn;
       end
     end
+    held_last = a1_store && a1_dest != STORE_OVERFLOW && a1_dest == int'(phase);
 
     // Link entry read in R1 of this pick
     link_read_valid = (pick_q >= 0) && (head.store != 2'(STORE_OVERFLOW));
@@ -1315,7 +1335,10 @@ module pbuf_tb;
   int           packet_left  [MAX_QUEUES];
   bit           packet_first [MAX_QUEUES];
   bit           idle_junk;
+  bit           orphan [MAX_QUEUES];
+  int           orphan_tags [$];
   bit           credit_balance_check;
+  int           force_quiet_until;
   int           first_credit_after_reset;
   int           cells_sent;
 
@@ -1393,6 +1416,12 @@ module pbuf_tb;
     next_low = (cycle + 1 >= core_reset_from) && (cycle + 1 < core_reset_from + core_reset_length);
     core_rst_n <= !next_low;
 
+    // Outputs of the block that the neighbours ignore while they are in reset
+    if (!s_core_rst_n) begin
+      window_credits += int'(s_wr_credit === 1'b1);
+      window_cells   += int'(s_rd_valid === 1'b1);
+    end
+
     // Credits held by the crossbar
     if (!s_core_rst_n) begin
       crossbar_credits = 0;
@@ -1451,9 +1480,13 @@ module pbuf_tb;
               packet_left[q]  = packet_min + random_below(packet_max - packet_min + 1);
               packet_first[q] = 1;
             end
+            if (!packet_first[q] && orphan[q])
+              orphan_tags.push_back(next_tag);
             drive_cell(q / classes, q % classes, packet_first[q], packet_left[q] == 1);
             packet_first[q] = 0;
             packet_left[q]--;
+            if (packet_left[q] == 0)
+              orphan[q] = 0;
           end
         end
       end
@@ -1483,6 +1516,7 @@ module pbuf_tb;
       if (list_size(FORCE_LIST + p) > 0 && list_front(FORCE_LIST + p) <= cycle + 1) begin
         list_pop(FORCE_LIST + p);
         pulses[p] = 1;
+        force_quiet_until = cycle + 4;
       end else if (list_size(RELEASE_LIST + p) > 0 && list_front(RELEASE_LIST + p) <= cycle + 1) begin
         list_pop(RELEASE_LIST + p);
         if (list_size(DUE_LIST + p) > 0) begin
@@ -1497,6 +1531,20 @@ module pbuf_tb;
       end
     end
     eg_credit <= pulses;
+
+    // Egress credits: the block's counter, pulses on their way, credits the
+    // egress pipeline holds and cells picked for the port add up to 16
+    if (prediction_valid && core_low_age > 6 && !next_low && cycle > force_quiet_until)
+      for (int p = 0; p < PORTS; p++) begin
+        int held;
+        held = egress_count[p] + int'(eg_reg[p]) + int'(pulses[p]) + list_size(DUE_LIST + p);
+        for (int k = 0; k < 4; k++)
+          if (pipe_valid[k] && int'(pipe_cell[k].port) == p)
+            held++;
+        if (held != EGRESS_CREDITS)
+          fail($sformatf("port %0d: the block and the egress pipeline account for %0d egress credits, expected %0d (interface 5.3)",
+                         p, held, EGRESS_CREDITS));
+      end
   endfunction
 
   // -------------------------------------------------------------------------
@@ -1545,6 +1593,8 @@ module pbuf_tb;
         print_trace();
       check_core_outputs();
       check_axi_outputs();
+      if (reg_edge && !s_reg_rst_n && (s_rvalid === 1'b1 || s_bvalid === 1'b1))
+        window_axi++;
       observe_read_port();
       core_step();
       if (reg_edge)
@@ -1819,7 +1869,7 @@ module pbuf_tb;
     repeat (length) begin
       @(negedge core_clk);
       for (int q = 0; q < queues; q++)
-        if (cells_in(q) == 0)
+        if (active[q] && cells_in(q) == 0)
           empty_queue_cycles++;
     end
     rate = real'(out_total - first_out) / real'(length);
@@ -1875,30 +1925,61 @@ module pbuf_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // Batch means over a long window. Successive read slots are correlated
+  // through the heads' halves, so the spread of the figure is taken from
+  // the spread of the batch rates, not from a binomial count.
+  task automatic measure_batches(int batches, int length, output real mean, output real error,
+                                 output int empty_queue_cycles);
+    real rate;
+    real sum;
+    real sum_squares;
+    int  empty;
+    sum                = 0.0;
+    sum_squares        = 0.0;
+    empty_queue_cycles = 0;
+    for (int b = 0; b < batches; b++) begin
+      measure(length, rate, empty);
+      empty_queue_cycles += empty;
+      sum         += rate;
+      sum_squares += rate * rate;
+    end
+    mean  = sum / real'(batches);
+    error = (sum_squares - real'(batches) * mean * mean) / real'(batches - 1);
+    error = (error > 0.0) ? $sqrt(error / real'(batches)) : 0.0;
+  endtask
+
   task automatic test_one_class();
-    real rate_even;
-    real rate_odd;
-    int  empty_cycles;
-    start_run(9000);
+    real rates  [2];
+    real errors [2];
+    int  empty  [2];
+    real lowest;
+    start_run(60000);
     egress_delay   = 10;
-    crossbar_delay = 2;
     packet_min     = 1;
     packet_max     = 1;
     clear_active();
     for (int p = 0; p < PORTS; p++)
-      active[p * classes + 5] = 1;
+      active[p * classes + classes - 1] = 1;
     generator = GEN_RANDOM;
+    crossbar_delay = 2;
     fill_buffer(1400);
-    wait_cycles(200);
-    measure(600, rate_even, empty_cycles);
-    crossbar_delay = 3;
-    wait_cycles(200);
-    measure(600, rate_odd, empty_cycles);
+    for (int d = 0; d < 2; d++) begin
+      crossbar_delay = 2 + d;
+      wait_cycles(200);
+      measure_batches(ONE_CLASS_BATCHES, ONE_CLASS_BATCH_CYCLES, rates[d], errors[d], empty[d]);
+      $display("one class per port: credit-to-cell delay %0d, %0.4f cells per cycle over %0d cycles, standard error %0.4f, %0d empty queue-cycles",
+               crossbar_delay, rates[d], ONE_CLASS_BATCHES * ONE_CLASS_BATCH_CYCLES, errors[d], empty[d]);
+      if (empty[d] != 0)
+        fail("a queue ran empty during the one-class measurement, so the figure is not that of backlogged queues");
+    end
     generator = GEN_OFF;
     wait_idle(3000);
     check_no_loss();
-    $display("one class per port: %0.4f and %0.4f cells per cycle at credit-to-cell delays 2 and 3", rate_even, rate_odd);
-    $display("FIGURE one_class_cells_per_cycle %0.4f", (rate_even < rate_odd) ? rate_even : rate_odd);
+    lowest = (rates[0] < rates[1]) ? rates[0] : rates[1];
+    $display("FIGURE one_class_cells_per_cycle %0.4f", lowest);
+    if (lowest < ONE_CLASS_TARGET)
+      fail($sformatf("one active class per port gives %0.4f cells per cycle, four 100GbE ports need %0.4f",
+                     lowest, ONE_CLASS_TARGET));
   endtask
 
   // -------------------------------------------------------------------------
@@ -1961,6 +2042,112 @@ module pbuf_tb;
   // Reset of the core domain alone
   // -------------------------------------------------------------------------
 
+  // An idle port sends exactly its reset credits while the egress pipeline
+  // holds every credit back
+  task automatic check_egress_credits(int port, int cls);
+    int sent_before;
+    sent_before = out_port_total[port];
+    egress_hold[port] = 1;
+    for (int i = 0; i < EGRESS_CREDITS + 4; i++)
+      void'(order_cell(port, cls, 1, 1, 0, 0));
+    wait_cycles(150);
+    if (out_port_total[port] - sent_before != EGRESS_CREDITS)
+      fail($sformatf("%0d cells left port %0d without egress credits returned, expected %0d (interface 5.3)",
+                     out_port_total[port] - sent_before, port, EGRESS_CREDITS));
+    egress_hold[port] = 0;
+    wait_idle(500);
+    if (out_port_total[port] - sent_before != EGRESS_CREDITS + 4)
+      fail("cells held for egress credits did not all leave");
+  endtask
+
+  // Pin low for the minimum width in mid-traffic. The crossbar keeps the
+  // packets it had started and sends their remaining cells once its
+  // credits return, so each of those cells meets a queue with no open packet.
+  task automatic short_core_reset(int parity);
+    int          pin_low;
+    int          internal_end;
+    int          fresh_read;
+    int          handshake;
+    int          mark;
+    int          orphan_queues;
+    logic [31:0] sequence_errors;
+    generator        = GEN_RANDOM;
+    packet_min       = 2;
+    packet_max       = 8;
+    crossbar_delay   = 2;
+    egress_delay     = 8;
+    background_reads = 1;
+    wait_cycles(300);
+    pin_low = cycle + 30;
+    if (pin_low % 2 != parity)
+      pin_low++;
+    internal_end      = pin_low + CORE_RESET_MIN_CYCLES + 1;
+    core_reset_from   = pin_low;
+    core_reset_length = CORE_RESET_MIN_CYCLES;
+    wait_until_cycle(pin_low - 16);
+    background_reads = 0;
+    wait_master_idle();
+    fresh_read = queue_read(ADDR_FREE_OVERFLOW, pin_low + CORE_RESET_MIN_CYCLES, 0);
+    window_credits = 0;
+    window_cells   = 0;
+    wait_until_cycle(pin_low);
+    first_credit_after_reset = -1;
+    orphan_tags.delete();
+    orphan_queues = 0;
+    for (int q = 0; q < MAX_QUEUES; q++) begin
+      orphan[q] = packet_left[q] > 0;
+      orphan_queues += int'(orphan[q]);
+    end
+
+    // Neighbours ignore what the block sends until its internal reset
+    wait_until_cycle(pin_low + CORE_RESET_MIN_CYCLES + 8);
+    $display("short core reset: pin low in cycles %0d to %0d, %0d credits and %0d cells sent to neighbours in reset, %0d packets cut",
+             pin_low, pin_low + CORE_RESET_MIN_CYCLES - 1, window_credits, window_cells, orphan_queues);
+    require(window_credits > 0 && window_cells > 0, "credits and cells sent while the pin is low");
+    if (first_credit_after_reset != internal_end + 2)
+      fail($sformatf("first credit after a minimum-width core reset in cycle %0d, expected %0d (interface 4.1, 7)",
+                     first_credit_after_reset, internal_end + 2));
+
+    // A read presented in the first cycle after the pin rises
+    wait_request(fresh_read);
+    handshake = result_handshake[fresh_read];
+    if (handshake + 1 <= internal_end) begin
+      if (result_resp[fresh_read] !== RESP_SLVERR || result_data[fresh_read] !== 0)
+        fail($sformatf("read taken at edge %0d in the core reset gave %h/%0d (interface 6.1)",
+                       handshake, result_data[fresh_read], result_resp[fresh_read]));
+    end else if (result_resp[fresh_read] !== RESP_OKAY)
+      fail($sformatf("read taken at edge %0d after the core reset was refused (interface 6.1)", handshake));
+
+    // Rest of the cut packets
+    mark = cycle;
+    while (orphan_queues > 0 && cycle - mark < 1500) begin
+      @(negedge core_clk);
+      orphan_queues = 0;
+      for (int q = 0; q < MAX_QUEUES; q++)
+        orphan_queues += int'(orphan[q]);
+    end
+    if (orphan_queues > 0)
+      fail("bench: the crossbar did not finish its cut packets");
+    generator = GEN_OFF;
+    close_open_packets();
+    wait_idle(3000);
+    check_no_loss();
+    require(orphan_tags.size() > 0, "continuation cells after a core reset in mid-packet");
+    foreach (orphan_tags[i])
+      if (out_cycle.exists(orphan_tags[i]))
+        fail($sformatf("continuation cell with tag %0d of a packet cut by the core reset left the read port (interface 4.2)",
+                       orphan_tags[i]));
+    read_value(ADDR_ERR_SEQUENCE, sequence_errors);
+    if (sequence_errors != 32'(orphan_tags.size()))
+      fail($sformatf("ERR_SEQUENCE is %0d after %0d continuation cells of cut packets (interface 4.2)",
+                     sequence_errors, orphan_tags.size()));
+    $display("short core reset: %0d continuation cells of cut packets dropped, ERR_SEQUENCE %0d",
+             orphan_tags.size(), sequence_errors);
+    check_idle_credits();
+    for (int p = 0; p < PORTS; p++)
+      check_egress_credits(p, 2 + parity);
+  endtask
+
   task automatic test_core_reset();
     int          reset_end;
     int          early_read;
@@ -1970,7 +2157,7 @@ module pbuf_tb;
     int          outs_before;
     int          thresholds_written [4];
     int          queues_written     [4];
-    start_run(12000);
+    start_run(20000);
     queues_written     = '{1, classes + 1, 2 * classes + 1, queues - 2};
     thresholds_written = '{900, 40, 3, 0};
     for (int i = 0; i < 4; i++)
@@ -2063,6 +2250,10 @@ module pbuf_tb;
     wait_master_idle();
     require(out_total - outs_before > 300, "traffic after the core reset");
     check_no_loss();
+
+    // Minimum width, pin falling on both clock phases
+    short_core_reset(0);
+    short_core_reset(1);
     sweep_registers();
   endtask
 
@@ -2123,6 +2314,39 @@ module pbuf_tb;
     expect_read(ADDR_THRESHOLD + 12'(4 * 3), THRESHOLD_RESET, RESP_OKAY, "abandoned threshold write");
     expect_read(ADDR_THRESHOLD + 12'(4 * 1), THRESHOLD_RESET, RESP_OKAY, "threshold back to reset");
     require(outs_during > 10, "cells leaving during the register reset");
+
+    // A read and a write taken on the edge before the pin falls, with their
+    // responses due while the master is in reset
+    wait_master_idle();
+    start_edge  = cycle + 4 + (cycle % 2);
+    stuck_write = queue_write(ADDR_THRESHOLD + 12'(4 * 7), 55, 4'hF, start_edge, 0, 0, 6);
+    stuck_read  = queue_read(ADDR_ARRIVALS + 12'(4 * 2), start_edge, 6);
+    window_axi  = 0;
+    wait_until_cycle(start_edge + 1);
+    reg_reset_left = REG_RESET_MIN_CYCLES;
+    while (s_reg_rst_n)
+      @(negedge core_clk);
+    if (result_handshake[stuck_read] != start_edge + 2 || result_handshake[stuck_write] != start_edge + 2)
+      fail("bench: transfers were not taken on the edge before the register reset");
+    fresh_read  = queue_read(ADDR_THRESHOLD + 12'(4 * 7), 0, 0);
+    fresh_write = queue_write(ADDR_THRESHOLD + 12'(4 * 8), 21, 4'hF, 0, 0, 0, 0);
+    wait_request(fresh_read);
+    wait_request(fresh_write);
+    if (!result_abandoned.exists(stuck_write) || !result_abandoned.exists(stuck_read))
+      fail("bench: transfers taken before the register reset were not abandoned");
+    if (result_start[fresh_read] != reg_pin_rise_edge || result_start[fresh_write] != reg_pin_rise_edge)
+      fail("bench: transfers were not presented in the first cycle after the register reset");
+    if (result_handshake[fresh_read] != reg_pin_rise_edge + 8 || result_handshake[fresh_write] != reg_pin_rise_edge + 8)
+      fail($sformatf("transfers after a minimum-width register reset were taken at edges %0d and %0d, expected %0d (interface 7)",
+                     result_handshake[fresh_read], result_handshake[fresh_write], reg_pin_rise_edge + 8));
+    if (result_data[fresh_read] !== THRESHOLD_RESET || result_resp[fresh_read] !== RESP_OKAY)
+      fail($sformatf("THRESHOLD[7] after a write taken before the register reset reads %h/%0d, expected %h/OKAY",
+                     result_data[fresh_read], result_resp[fresh_read], THRESHOLD_RESET));
+    if (result_resp[fresh_write] !== RESP_OKAY)
+      fail("write after a minimum-width register reset was not accepted");
+    expect_read(ADDR_THRESHOLD + 12'(4 * 8), 21, RESP_OKAY, "threshold written after a minimum-width register reset");
+    require(window_axi > 0, "responses sent while the AXI4-Lite master is in reset");
+
     background_reads = 1;
     wait_cycles(300);
     generator = GEN_OFF;
@@ -2175,8 +2399,153 @@ module pbuf_tb;
     wait_idle(4000);
   endtask
 
+  function automatic int cells_in_flight();
+    return orders.size() + int'(wr_valid) + int'(in_valid);
+  endfunction
+
+  task automatic wait_settled();
+    while (cells_in_flight() > 0)
+      @(negedge core_clk);
+    wait_cycles(4);
+  endtask
+
+  // Sets the turn bit by one cell, to the overflow store while the turn
+  // is on the full half, else to the half with space
+  task automatic set_turn(int half, bit wanted, int other_queue);
+    wait_settled();
+    if (turn != wanted) begin
+      if (int'(turn) == half)
+        void'(order_cell(0, 2, 1, 1, 0, 0));
+      else
+        void'(order_cell(other_queue / classes, other_queue % classes, 1, 1, 0, 0));
+      wait_settled();
+    end
+  endtask
+
+  // Refills the full half after a round, through its own filler queue
+  task automatic refill_half(int half, int filler, int other_queue);
+    int guard;
+    guard = 0;
+    wait_settled();
+    wait_cycles(4);
+    while (free_count[half] != 0 && guard < 40) begin
+      if (int'(turn) == half)
+        void'(order_cell(filler / classes, filler % classes, 1, 1, 0, 0));
+      else
+        void'(order_cell(other_queue / classes, other_queue % classes, 1, 1, 0, 0));
+      wait_settled();
+      guard++;
+    end
+    if (free_count[half] != 0)
+      fail($sformatf("bench: half %0d could not be refilled", half));
+  endtask
+
+  // One round on a full half: the pick of one or two of its cells at P (and
+  // P+2) frees cells while the arrival X, bound for the full half, is in A1
+  // at P+k. X goes to the overflow store while the half's free count is
+  // still zero, else to the freed cell. A cell Y bound for the half with
+  // space may precede X by one cycle, so it waits in the hold stage while X
+  // is written. Z and X2 follow X, so X2 meets the second freed cell.
+  // Overflow heads of ports 0 and 1 get egress credits around P, so every
+  // overflow read slot of the window is wanted.
+  task automatic full_half_trial(int half, int k, int picks, bit pre);
+    int filler;
+    int other_queue;
+    int pick;
+    int ids [4];
+    filler      = 3 * classes + classes - 1;
+    other_queue = 2 * classes + classes - 1;
+
+    // Overflow heads on ports 0 and 1, interleaved with cells for the other half
+    for (int i = 0; i < 4; i++) begin
+      set_turn(half, half, other_queue);
+      void'(order_cell(i % 2, 1 + i / 2, 1, 1, 0, 0));
+      wait_settled();
+    end
+    set_turn(half, pre ? !half : half, other_queue);
+    for (int i = 0; i < 4; i++)
+      ids[i] = -1;
+
+    // Pick, credits and arrivals
+    pick = pick_cycle_for(half, cycle + 6);
+    list_push(RELEASE_LIST + 3, pick - 1);
+    if (picks == 2)
+      list_push(RELEASE_LIST + 3, pick);
+    list_push(RELEASE_LIST + 0, pick - 1);
+    list_push(RELEASE_LIST + 1, pick);
+    list_push(RELEASE_LIST + 0, pick + 1);
+    list_push(RELEASE_LIST + 1, pick + 2);
+    if (pre)
+      ids[0] = order_cell(2, classes - 1, 1, 1, pick + k - 2, 0);
+    ids[1] = order_cell(0, 3, 1, 1, pick + k - 1, 0);
+    ids[2] = order_cell(2, classes - 1, 1, 1, pick + k, 0);
+    ids[3] = order_cell(1, 3, 1, 1, pick + k + 1, 0);
+    wait_until_cycle(pick);
+    if (pick_queue_d1 != filler)
+      fail($sformatf("bench: queue %0d picked in cycle %0d, planned the full half's filler", pick_queue_d1, pick));
+    if (picks == 2) begin
+      wait_until_cycle(pick + 2);
+      if (pick_queue_d1 != filler - 1)
+        fail($sformatf("bench: queue %0d picked in cycle %0d, planned the full half's second filler", pick_queue_d1, pick + 2));
+    end
+    wait_until_cycle(pick + k + 12);
+    release_until_empty(0);
+    release_until_empty(1);
+    for (int i = 0; i < 4; i++)
+      if (ids[i] >= 0 && !out_cycle.exists(order_tag[ids[i]]) && !sb_queue_of.exists(order_tag[ids[i]]))
+        fail($sformatf("cell with tag %0d of round half %0d k %0d picks %0d was neither sent on nor held",
+                       order_tag[ids[i]], half, k, picks));
+    refill_half(half, filler, other_queue);
+  endtask
+
+  // Half `half` full and the other half with space, then every timing of
+  // the arrival against the pick of the full half
+  task automatic full_half_rounds(int half);
+    int filler;
+    int filler_two;
+    int other_queue;
+    int mark;
+    filler      = 3 * classes + classes - 1;
+    filler_two  = 3 * classes + classes - 2;
+    other_queue = 2 * classes + classes - 1;
+    wait_idle(2000);
+    for (int p = 0; p < PORTS; p++)
+      block_port(p, 0);
+
+    // Both halves full, the full half's cells in the two filler queues
+    wait_settled();
+    for (int i = 0; i < 2 * HALF_CELLS; i++) begin
+      int fill_queue;
+      if ((i % 2 == 0) == (int'(turn) == half))
+        fill_queue = (i / 2) % 2 == 0 ? filler : filler_two;
+      else
+        fill_queue = other_queue;
+      void'(order_cell(fill_queue / classes, fill_queue % classes, 1, 1, 0, 0));
+    end
+    wait_settled();
+    if (free_count[0] != 0 || free_count[1] != 0 || free_count[2] != OVF_CELLS)
+      fail($sformatf("bench: free counts %0d/%0d/%0d after the fill", free_count[0], free_count[1], free_count[2]));
+
+    // Space in the other half only
+    egress_hold[2] = 0;
+    mark = cycle;
+    while (free_count[!half] < 240 && cycle - mark < 2000)
+      @(negedge core_clk);
+    egress_hold[2] = 1;
+    wait_cycles(40);
+
+    for (int k = 0; k < 5; k++)
+      for (int picks = 1; picks <= 2; picks++)
+        for (int pre = 0; pre < 2; pre++)
+          full_half_trial(half, k, picks, pre);
+
+    for (int p = 0; p < PORTS; p++)
+      egress_hold[p] = 0;
+    wait_idle(6000);
+  endtask
+
   task automatic test_overflow();
-    start_run(20000);
+    start_run(40000);
     egress_delay     = 6;
     crossbar_delay   = 2;
     packet_min       = 1;
@@ -2211,10 +2580,30 @@ module pbuf_tb;
     // Overflow conflicts on every queue
     conflict_round(4'b1100);
     conflict_round(4'b0011);
+
+    // One half full, picks of it against arrivals bound for it
+    full_half_rounds(0);
+    full_half_rounds(1);
     background_reads = 0;
     wait_master_idle();
     check_no_loss();
     check_idle_credits();
+    for (int h = 0; h < 2; h++) begin
+      $display("coverage: half %0d full, arrival k cycles after its pick, to overflow %0d/%0d/%0d/%0d/%0d/%0d, to the half %0d/%0d/%0d/%0d/%0d/%0d",
+               h, cov_full_pick[h][0][1], cov_full_pick[h][1][1], cov_full_pick[h][2][1], cov_full_pick[h][3][1],
+               cov_full_pick[h][4][1], cov_full_pick[h][5][1], cov_full_pick[h][0][0], cov_full_pick[h][1][0],
+               cov_full_pick[h][2][0], cov_full_pick[h][3][0], cov_full_pick[h][4][0], cov_full_pick[h][5][0]);
+      $display("coverage: half %0d full, overflow read refused k cycles after its pick %0d/%0d/%0d/%0d, held cell beside an overflow write %0d",
+               h, cov_full_blocked[h][0], cov_full_blocked[h][1], cov_full_blocked[h][2], cov_full_blocked[h][3],
+               cov_held_overflow[h]);
+      for (int k = 0; k < 3; k++)
+        require(cov_full_pick[h][k][1] > 0, $sformatf("half %0d full, arrival to overflow %0d cycles after its pick", h, k));
+      for (int k = 3; k < 6; k++)
+        require(cov_full_pick[h][k][0] > 0, $sformatf("half %0d full, arrival to the freed cell %0d cycles after its pick", h, k));
+      for (int k = 1; k < 3; k++)
+        require(cov_full_blocked[h][k] > 0, $sformatf("half %0d full, overflow read refused %0d cycles after its pick", h, k));
+      require(cov_held_overflow[h] > 0, $sformatf("half %0d full, held cell beside an overflow write", h));
+    end
     require(cov_ovf_stored > OVF_CELLS, "overflow store in use");
     require(conflict_queue_count() == queues, "overflow conflict rule deciding the pick of every queue");
     require(cov_ovf_full > 0, "overflow store full");
@@ -2323,6 +2712,10 @@ module pbuf_tb;
     logic [31:0] class_errors;
     logic [31:0] sequence_errors;
     logic [31:0] egress_errors;
+    logic [31:0] arrivals_e;
+    logic [31:0] space_before;
+    int          queue_f;
+    int          id_f [3];
     int          tags_d [3];
     int          ids_d  [3];
     int          id_e;
@@ -2400,15 +2793,22 @@ module pbuf_tb;
     if (!out_eop.exists(tags_d[1]) || out_eop[tags_d[1]] !== 1'b1 || out_sop[tags_d[2]] !== 1'b1)
       fail("a first cell did not close the open packet in its queue (interface 4.2.1)");
 
-    // Cells without credit into a full buffer
+    // Cells without credit into a full buffer. Queue F keeps an open
+    // packet through the fill and is left out of it.
     credit_balance_check = 0;
     packet_min = 1;
     packet_max = 1;
     for (int p = 0; p < PORTS; p++)
       egress_hold[p] = 1;
+    queue_f = 3 * classes + classes - 1;
     set_active_all();
+    active[queue_f] = 0;
     generator = GEN_BACKLOG;
     mark = cycle;
+    while (egress_count[3] != 0 && cycle - mark < 1000)
+      @(negedge core_clk);
+    id_f[0] = order_cell(3, classes - 1, 1, 0, 0, 0);
+    wait_sent(id_f[0]);
     while (!(free_count[2] == 0 && (free_count[0] == 0 || free_count[1] == 0) && owed == 0)
            && cycle - mark < 3000)
       @(negedge core_clk);
@@ -2434,17 +2834,52 @@ module pbuf_tb;
     wait_cycles(6);
     if (err_space != space_errors + 1)
       fail("bench: first cell without credit was not dropped for space");
-    for (int p = 0; p < PORTS; p++)
+
+    // The same into queue F, which holds a cell of an open packet: the
+    // dropped first cell closes that packet
+    while ((free_count[int'(turn)] != 0 || free_count[STORE_OVERFLOW] != 0) && cycle - mark < 400) begin
+      void'(order_cell(0, 0, 1, 1, 0, 1));
+      wait_cycles(4);
+    end
+    space_errors = err_space;
+    id_f[1] = order_cell(3, classes - 1, 1, 0, 0, 1);
+    wait_cycles(6);
+    if (err_space != space_errors + 1)
+      fail("bench: first cell without credit to queue F was not dropped for space");
+    space_before    = err_space;
+    sequence_errors = err_sequence;
+    for (int p = 0; p < 3; p++)
       egress_hold[p] = 0;
+    wait_cycles(40);
+    id_f[2] = order_cell(3, classes - 1, 0, 1, 0, 0);
+    wait_sent(id_f[2]);
+    wait_cycles(10);
+    require(cells_in(queue_f) == 2, "continuation behind a held cell of a packet closed by a dropped first cell");
+    egress_hold[3] = 0;
     wait_idle(4000);
     require(err_space > 0, "cell without credit into a full buffer");
     require(last_sent_eop[queue_e] == 1, "continuation after a queue's last cell with rd_eop high");
+    read_value(ADDR_ARRIVALS + 12'(4 * queue_e), arrivals_e);
     id_e = order_cell(1, classes - 1, 0, 1, 0, 0);
     wait_sent(id_e);
     tag_e = order_tag[id_e];
     wait_idle(500);
+
+    // A first cell dropped for space still opens its packet, so its
+    // continuation is stored and is no sequence error
     if (!out_sop.exists(tag_e) || out_sop[tag_e] !== 1'b0 || out_eop[tag_e] !== 1'b1)
       fail("continuation into an empty queue after its first cell was dropped for space did not leave with rd_sop low and rd_eop high (interface 4.2.2, 5.2)");
+    if (!out_eop.exists(order_tag[id_f[0]]) || out_eop[order_tag[id_f[0]]] !== 1'b1)
+      fail("a first cell dropped for space did not close the open packet held in its queue (interface 4.2.1)");
+    if (!out_sop.exists(order_tag[id_f[2]]) || out_sop[order_tag[id_f[2]]] !== 1'b1 || out_eop[order_tag[id_f[2]]] !== 1'b1)
+      fail("continuation behind a packet closed by a first cell dropped for space did not leave with rd_sop and rd_eop high (interface 4.2.2, 5.2)");
+    expect_read(ADDR_ARRIVALS + 12'(4 * queue_e), arrivals_e + 1, RESP_OKAY, "continuation after a first cell dropped for space");
+    expect_read(ADDR_ERR_SEQUENCE, sequence_errors, RESP_OKAY, "continuations after first cells dropped for space");
+    expect_read(ADDR_ERR_SPACE, space_before, RESP_OKAY, "first cells dropped for space");
+
+    // Every credit is back with the crossbar
+    check_idle_credits();
+    credit_balance_check = 1;
 
     // Egress credits beyond 16
     read_value(ADDR_ERR_EGRESS_CREDIT, egress_errors);
@@ -2904,6 +3339,10 @@ module pbuf_tb;
     bad_sequence_percent = 0;
     idle_junk            = 0;
     credit_balance_check = 1;
+    force_quiet_until    = -1;
+    window_credits       = 0;
+    window_cells         = 0;
+    window_axi           = 0;
     first_credit_after_reset = -1;
     cells_sent           = 0;
     egress_delay         = 4;
@@ -2918,6 +3357,7 @@ module pbuf_tb;
       last_first_cycle[q] = -10;
       packet_left[q]      = 0;
       packet_first[q]     = 0;
+      orphan[q]           = 0;
       active[q]           = 0;
     end
     for (int p = 0; p < PORTS; p++) begin

@@ -18,6 +18,16 @@ package pbuf_tb_pkg;
   localparam int LATENCY_LIMIT   = 5;
   localparam int THRESHOLD_RESET = 2047;
 
+  // Shortest reset pulses, in cycles of their own clocks
+  localparam int CORE_RESET_MIN_CYCLES = 3;
+  localparam int REG_RESET_MIN_CYCLES  = 3;
+
+  // One active class per port: 781.25 Mcell/s against the 937.5 MHz core
+  // clock is 0.8333 cells per cycle, so the figure must reach 0.834
+  localparam real ONE_CLASS_TARGET       = 0.834;
+  localparam int  ONE_CLASS_BATCHES      = 20;
+  localparam int  ONE_CLASS_BATCH_CYCLES = 1000;
+
   // Bench storage
   localparam int RING_CELLS   = 2048;
   localparam int RING_EVENTS  = 64;
