@@ -337,12 +337,22 @@ The macro views are typical only, so every path that touches a macro is
 an estimate. Each macro input needs 50 ps of hold at every corner, which
 the channels leave room to buffer.
 
-The clock trees follow architecture section 9: the register tree of
-``core_clk`` first, the macro clock pins hung on it afterwards, and
-``reg_clk`` balanced to ``core_clk`` at the crossing registers. The chip
-keeps the skew between the two clock pins within the 20 ps that the
-interface allows, and the constraints add it to the setup and hold
-uncertainty of the paths between the domains.
+The ``core_clk`` tree is built for the flops alone, with LVT buffers
+and leaf clusters of up to 24 flops within 40 um. The ten clock gates of
+the byte lanes' port registers get buffers ahead of them where their
+flops come out more than 12 ps before the ungated flops. The fourteen
+macro clock pins are taken off the net before the tree is built. Each
+macro then gets a buffer beside its clock pins, fed through a repeater
+from the tree level at which the macro comes out within 30 ps of the
+flops, starting from the net above the nearest leaf. A long wire to a
+macro adds delay that the flops do not see, so the macros in the north
+row hang three levels up. The ``reg_clk`` tree has 341 sinks and comes
+out about 240 ps before ``core_clk``, so buffers at its root bring its
+mean register latency to within 12 ps of the ``core_clk`` mean, which
+keeps the paths between the domains balanced. The chip keeps the skew
+between the two clock pins within the 20 ps that the interface allows,
+and the constraints add it to the setup and hold uncertainty of the paths
+between the domains.
 
 9 Power
 =======
@@ -351,8 +361,10 @@ The grid has M1 and M2 rails under every row, M5 straps of 0.12 um and M6
 straps of 0.288 um at a 5.4 um pitch over the whole core including the
 macros, and M7 straps of 0.544 um at a 10.8 um pitch, which are the
 block's supply pins. The macros' M4 rails connect to the M5 straps. The
-chip's M8 straps feed the M7 straps, and the sign-off sources stand where
-they cross.
+chip's M8 straps run east to west at a 21.6 um pitch for each net, VDD
+and VSS 10.8 um apart, and feed the M7 straps where they cross. The
+sign-off sources stand at those crossings, 286 for VDD and 260 for VSS
+(signoff/power.toml, written by scripts/power_sources.py).
 
 The macro power estimates add up to 112 mW (8 x 12, 2 x 5 and 2 x 3). The
 static drop limit is 3% of 0.63 V, 18.9 mV, on each rail. The block is

@@ -28,12 +28,15 @@ record() {
 # Function checks beside the flow
 # The bench, its mutants and the trace compare need no layout, so they run
 # while the flow synthesizes and places on its own threads.
-signoff run signoff/pbuf.toml --only lock,design,bench,mutants -j 4 \
+signoff run signoff/pbuf.toml --only lock,design,bench,mutants,coverage -j 4 \
   --out build/signoff_function > "$out/function.log" 2>&1 &
 function_job=$!
 
 ( python3 scripts/model_cases.py && python3 scripts/trace_compare.py ) > "$out/model.log" 2>&1 &
 model_job=$!
+
+bash scripts/reset_sim.sh > "$out/reset_sim.log" 2>&1 &
+reset_job=$!
 
 # Flow through placement
 make place > "$out/flow.log" 2>&1
@@ -43,10 +46,17 @@ wait $function_job
 record function $?
 wait $model_job
 record model $?
+wait $reset_job
+record reset_sim $?
 
 # Placed design
+python3 scripts/scan_shift.py build/pbuf/3_2_place.odb --out build/scan_shift > "$out/scan_shift.log" 2>&1 &
+scan_job=$!
+
 signoff run signoff/pbuf.toml --early build/pbuf/3_2_place.odb --out build/signoff_early > "$out/early.log" 2>&1
 record early $?
+wait $scan_job
+record scan_shift $?
 
 make check-floorplan > "$out/floorplan.log" 2>&1
 record floorplan $?
@@ -55,6 +65,6 @@ record floorplan $?
 bash tests/bad_inputs.sh > "$out/bad_inputs.log" 2>&1
 record bad_inputs $?
 
-grep -h "^SIGNOFF\|TRACE COMPARE\|MODEL CASES" "$out"/*.log || true
+grep -h "^SIGNOFF\|TRACE COMPARE\|MODEL CASES\|RESET X\|SCAN SHIFT" "$out"/*.log || true
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -42,6 +42,25 @@ expect_fail floorplan_macro "FAIL macros.orientation" \
 expect_fail scan_chain "FAIL" \
   openroad -python -exit scripts/check_scan.py --db "$work/chain.odb"
 
+# Reset simulation with the read port's reset taken out
+mkdir -p "$work/bad_rtl"
+cp rtl/*.sv "$work/bad_rtl/"
+sed -i -f tests/cases/rd_port_no_reset.sed "$work/bad_rtl/pbuf_read_port.sv"
+expect_fail reset_sim "RESET X FAIL" bash scripts/reset_sim.sh --rtl "$work/bad_rtl" --out "$work/reset_sim"
+
+# Scan shift with chain 7 cut in the middle
+scan_netlist=${SCAN_NETLIST:-build/scan_shift/netlist.v}
+chains=$(dirname "$placed")/reports/scan_chains.txt
+if [ -f "$scan_netlist" ]; then
+  python3 tests/cases/break_scan_netlist.py "$scan_netlist" "$chains" cut 7 "$work/scan_cut.v" \
+    > "$work/break_scan.log" 2>&1 || { echo "cannot plant the cut chain"; tail -n 5 "$work/break_scan.log"; exit 1; }
+  expect_fail scan_shift "SCAN SHIFT FAIL" \
+    python3 scripts/scan_shift.py "$placed" --netlist "$work/scan_cut.v" --out "$work/scan_shift"
+else
+  echo "MISSED scan_shift: no netlist from a scan shift run at $scan_netlist"
+  missed=$((missed + 1))
+fi
+
 # Cell report on a netlist summary that is not one
 echo "not a stat" > "$work/stat.json"
 expect_fail cell_report "is not a Yosys stat" python3 scripts/cell_report.py "$work/stat.json"
