@@ -188,19 +188,29 @@ the outcome.
        uncertainty between the domains.
      - timing sign-off of the crossing paths
    * - 18
-     - With one active class per port, the tile falls below 400 Gb/s.
-     - serious, structure kept
-     - As finding 13. A successor prefetch is not built.
-     - ``test=one_class``
+     - With one active class per port, the tile falls below 400 Gb/s
+       (0.833 cells per cycle), since a picked queue waits until P+3 and a
+       slot then has about two candidates.
+     - serious, open
+     - Not fixed. With random arrival ports the bench measures 0.847 and
+       the model 0.851 over 100,000 cycles, but arrivals in port order
+       (port = cycle mod 4) at a crossbar delay of 3 give 0.831 in the
+       model. The one-class run now fails below 0.834. A successor
+       prefetch that makes a queue eligible in P+2 is not built.
+     - ``test=one_class`` (20 batches of 1,000 cycles at each crossbar
+       delay), goal ``bench_one_class_cells_per_cycle``
    * - 19
      - A continuation cell that reaches a queue with no open packet, after a
        core reset or after a first cell dropped for space, has no outcome.
      - none
-     - None needed. Such a cell is dropped and counted in
-       ``ERR_SEQUENCE``. A first cell dropped for space leaves its packet
-       open, as the interface states. Every valid cell in A1 returns its
-       credit, whatever its outcome.
-     - ``test=protocol``, ``admission_errors.case``, ``reset_width.case``
+     - None needed after a reset. Such a cell is dropped and counted in
+       ``ERR_SEQUENCE``, and every valid cell in A1 returns its credit,
+       whatever its outcome. A first cell dropped for space leaves its
+       packet open, as the interface states, so the rest of that packet
+       is stored and leaves without its first cell. This happens only when
+       the crossbar sends without a credit, and is kept as stated.
+     - ``test=core_reset`` (cut packets after two resets, 52 of 52 counted),
+       ``test=protocol``, ``admission_errors.case``, ``reset_width.case``
    * - 20
      - A reset pulse of one cycle lets a neighbour restart while the block
        still returns credits or accepts an AXI4-Lite read.

@@ -167,6 +167,16 @@ it suppresses the head update.
 The ECO adds a key bit below the class (overflow head over half head)
 inside the same structure, one level deeper.
 
+A picked queue is not eligible again until P+3, because its next head is
+written in R2. With one active class per port, a slot therefore has two
+candidate queues in most cycles, and each has its head in the read half
+about half the time. The one-class run of the bench, with random arrival
+ports and single-cell packets, must still reach 0.834 cells per cycle,
+the 781.25 Mcell/s of four 100GbE ports. Arrival orders that keep the
+heads of the two candidates in the same half can fall below it, as
+finding 18 of the design review shows at 0.831. A successor prefetch in
+the queue table would make a queue eligible in P+2, and is not built.
+
 4.4 Read pipeline
 -----------------
 
