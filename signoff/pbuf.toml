@@ -4,10 +4,14 @@
 include = ["signoff/pbuf.limits.toml", "signoff/power.toml"]
 design  = "design.json"
 
+# the build folder, which a run can point elsewhere with -D build=FOLDER
+[vars]
+build = "build/pbuf"
+
 [files]
-synth = "build/pbuf/1_synth.v"
-odb   = "build/pbuf/6_final.odb"
-gds   = "build/pbuf/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # modes
 [[mode]]
@@ -46,3 +50,25 @@ reason = "scan chains are stitched by placement"
 [[goal]]
 figure = "bench_one_class_cells_per_cycle"
 min    = 0.834
+
+# structure
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+          "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the only writable registers are the 11-bit thresholds, whose bits and strobes lie in the two low bytes"
+
+[[allow]]
+what   = "constant_output"
+names  = ["rd_class[3]"]
+reason = "the class field is 4 bits wide so that the pins do not change with CLASSES, and at 6 classes its top bit is 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, and both have a low bit of 0"

@@ -3217,6 +3217,9 @@ module pbuf_tb;
   // not judged until both resets have acted again
   task automatic shift_then_reset();
     int release_cycle;
+    // Shifting moves every flop of a netlist, outputs included, so the
+    // ports are not judged until the reset that follows has acted.
+    model_live       = 0;
     prediction_valid = 0;
     reg_pred_valid   = 0;
     rd_data_known    = 0;
