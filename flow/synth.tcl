@@ -76,13 +76,18 @@ opt_clean
 # Flops and scan
 # --------------------------------------------------------------------------
 
-# ASAP7 flops have only an inverted output. Each flop takes the inverted D,
-# so that QN carries the register's value: the inverter then sits in the
-# logic ahead of the flop, where ABC absorbs it, and not after every flop.
+# ASAP7 flops have only an inverted output, so each flop is followed by an
+# inverter that ABC folds into the logic where it can. The flop then holds
+# the register's own value, and the check against the RTL pairs each flop
+# with its register. Feeding the flops the inverted D saved 3,800 cells,
+# but every register was stored inverted and that check could not pair
+# them.
 set flop_map $out_dir/flop_map.v
 set file [open $flop_map w]
 puts $file {module \$_DFF_P_ (input D, input C, output Q);
-  DFFHQNx1_ASAP7_75t_R _TECHMAP_REPLACE_ (.CLK(C), .D(~D), .QN(Q));
+  wire QN;
+  DFFHQNx1_ASAP7_75t_R _TECHMAP_REPLACE_ (.CLK(C), .D(D), .QN(QN));
+  assign Q = ~QN;
 endmodule}
 close $file
 dfflegalize -cell \$_DFF_P_ x
