@@ -39,6 +39,9 @@ $(BUILD)/stamps/route: FORCE
 $(BUILD)/stamps/droute: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/detail_route.tcl
 
+$(BUILD)/stamps/finish: FORCE
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/finish.tcl flow/picture.py
+
 SYNTH_RTL := $(RTL)
 
 include flow/synth.mk

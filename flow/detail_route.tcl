@@ -1,5 +1,5 @@
 # ===========================================================================
-# detail_route.tcl -- detailed route, fill and final views
+# detail_route.tcl -- detailed route
 # ===========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -16,14 +16,3 @@ detailed_route \
   -or_seed    42 \
   -verbose    1
 write_db $build/5_2_route.odb
-
-# Fill
-# Every row is filled, so that the wells and rails run unbroken.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-check_placement -verbose
-global_connect
-check_supplies
-
-write_db      $build/6_final.odb
-write_def     $build/6_final.def
-write_verilog $build/6_final.v

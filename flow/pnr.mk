@@ -9,7 +9,7 @@ OPENROAD    ?= openroad
 
 export PNR_BUILD PNR_NETLIST PNR_SDC
 
-.PHONY: floorplan place cts route droute final gds check-floorplan
+.PHONY: floorplan place cts route droute finish final gds check-floorplan
 
 floorplan: $(PNR_BUILD)/2_floorplan.odb
 
@@ -19,7 +19,9 @@ cts: $(PNR_BUILD)/4_2_cts.odb
 
 route: $(PNR_BUILD)/5_1_grt.odb
 
-droute: $(PNR_BUILD)/6_final.odb
+droute: $(PNR_BUILD)/5_2_route.odb
+
+finish: $(PNR_BUILD)/6_final.odb
 
 final gds: $(PNR_BUILD)/6_final.gds
 
@@ -66,9 +68,14 @@ $(PNR_BUILD)/5_1_grt.odb: $(PNR_BUILD)/4_2_cts.odb $(PNR_BUILD)/stamps/route
 	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/5_1_grt.log | tail -20; rm -f $@; exit 1; }
 	test -f $@
 
-$(PNR_BUILD)/6_final.odb: $(PNR_BUILD)/5_1_grt.odb $(PNR_BUILD)/stamps/droute
+$(PNR_BUILD)/5_2_route.odb: $(PNR_BUILD)/5_1_grt.odb $(PNR_BUILD)/stamps/droute
 	$(OPENROAD) -no_init -exit flow/detail_route.tcl > $(PNR_BUILD)/logs/5_2_route.log 2>&1 \
 	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/5_2_route.log | tail -20; rm -f $@; exit 1; }
+	test -f $@
+
+$(PNR_BUILD)/6_final.odb: $(PNR_BUILD)/5_2_route.odb $(PNR_BUILD)/stamps/finish
+	$(OPENROAD) -no_init -exit flow/finish.tcl > $(PNR_BUILD)/logs/6_finish.log 2>&1 \
+	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/6_finish.log | tail -20; rm -f $@; exit 1; }
 	test -f $@
 
 # The layout's own LEF views are read from the DEF's folder, so the
