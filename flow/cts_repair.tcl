@@ -17,6 +17,52 @@ check_constraints cts
 # functional clocks get the same hold repair as functional ones.
 unset_case_analysis [get_ports scan_en]
 
+# Port buffers
+# Every switching port must meet a buffer, so that the chip sees one
+# known driver or load at the pin. Ports whose net reaches anything but a
+# single buffer get one, placed at the pin. The clocks are left to the
+# trees.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {core_clk reg_clk} } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] == 0 } {
+    continue
+  }
+  if { [llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]] } {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set port [get_ports [$bterm getName]]
+  if { [$bterm getIoType] eq "INPUT" } {
+    set loads {}
+    foreach iterm $iterms {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer \
+      -buffer_cell BUFx4_ASAP7_75t_R \
+      -load_pins   $loads \
+      -location    [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) + 1.0 }]] \
+      -buffer_name port_buffer_$buffered \
+      -net_name    port_buffer_net_$buffered
+  } else {
+    insert_buffer \
+      -buffer_cell BUFx4_ASAP7_75t_R \
+      -load_pins   [list $port] \
+      -location    [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) + 1.0 }]] \
+      -buffer_name port_buffer_$buffered \
+      -net_name    port_buffer_net_$buffered
+  }
+  incr buffered
+}
+puts "Ports: $buffered buffers added at the pins"
+detailed_placement
+
 estimate_parasitics -placement
 puts "Before repair"
 report_worst_slack -max -digits 1
