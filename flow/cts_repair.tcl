@@ -34,7 +34,7 @@ foreach bterm [$block getBTerms] {
   if { [llength $iterms] == 0 } {
     continue
   }
-  if { [llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]] } {
+  if { [llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]] } {
     continue
   }
   lassign [$bterm getFirstPinLocation] found x y
