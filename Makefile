@@ -40,7 +40,7 @@ $(BUILD)/stamps/droute: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/detail_route.tcl
 
 $(BUILD)/stamps/finish: FORCE
-	@python3 scripts/stamp.py $@ flow/setup.tcl flow/finish.tcl flow/picture.py
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/finish.tcl flow/picture_routed.py
 
 SYNTH_RTL := $(RTL)
 

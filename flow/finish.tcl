@@ -24,4 +24,4 @@ write_verilog $build/6_final.v
 
 # Picture
 exec klayout -b -rd def_file=$build/6_final.def -rd out_file=$build/6_final.png \
-  -rd width=900 -rd height=760 -r $root/flow/picture.py
+  -rd width=900 -rd height=760 -r $root/flow/picture_routed.py

@@ -21,7 +21,6 @@ lef_names = [
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = [lef_dir + name for name in lef_names]
 options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.special_routing_suffix = ".SUPPLY"
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -41,7 +40,7 @@ cell_layer = layout.layer(1000, 0, "CELLS")
 macro_layer = layout.layer(1001, 0, "MACROS")
 for instance in top.each_inst():
     name = instance.cell.name
-    if name not in sizes or name.startswith("FILLER"):
+    if name not in sizes:
         continue
     size_x, size_y = (round(float(value) / layout.dbu) for value in sizes[name])
     box = pya.Box(0, 0, size_x, size_y).transformed(instance.trans)
@@ -60,15 +59,10 @@ view.set_config("ghost-cells-visible", "false")
 view.clear_layers()
 
 styles = [
-    ("CELLS",     "#3868c8", "#3868c8", 0),
-    ("MACROS",    "#8c2a2a", "#4a1010", 0),
-    ("M3",        "#40a040", "#40a040", 5),
-    ("M4",        "#d08030", "#d08030", 5),
-    ("M5",        "#a050c0", "#a050c0", 5),
-    ("M6",        "#30a0a0", "#30a0a0", 5),
-    ("M7",        "#c03030", "#c03030", 5),
-    ("M7.SUPPLY", "#e8d070", "#e8d070", 9),
-    ("M3.PIN",    "#101010", "#101010", 0),
+    ("CELLS",   "#3868c8", "#3868c8", 0),
+    ("MACROS",  "#8c2a2a", "#4a1010", 0),
+    ("M7",      "#e8d070", "#e8d070", 9),
+    ("M3.PIN",  "#101010", "#101010", 0),
 ]
 for name, fill, frame, pattern in styles:
     for index in layout.layer_indexes():
