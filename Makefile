@@ -74,16 +74,22 @@ SIGNOFF_OUT := build/signoff/pbuf
 signoff: gds
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 | tee build/signoff.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff.log; echo $$? > build/signoff.status
-	$(MAKE) own-checks
+	$(MAKE) -k own-checks
 	@test "$$(cat build/signoff.status)" = 0 || { echo "signoff: the command did not pass"; exit 1; }
 
 # Own checks of the routed block
+# Each report is kept in the build's reports folder, and a failing check
+# fails the target after its report is printed.
 own-checks: $(BUILD)/6_final.odb
 	bash scripts/reset_sim.sh
 	python3 scripts/scan_shift.py $(BUILD)/6_final.odb --chains $(BUILD)/reports/scan_chains.txt --out build/scan_shift_final
 	python3 scripts/cell_report.py $(BUILD)/6_final.v --max-slvt-pct 32 --output $(BUILD)/reports/final_cells.txt
-	CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss.spef CLOCK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff.spef \
-	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl | tee $(BUILD)/reports/clock_report.txt
+	CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(BUILD)/reports/clock_report.txt 2>&1; \
+	  status=$$?; grep -v '^\[' $(BUILD)/reports/clock_report.txt; exit $$status
+	LOOP_DB=$(BUILD)/6_final.odb LOOP_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  $(OPENROAD) -no_init -exit scripts/loop_report.tcl > $(BUILD)/reports/loop_report.txt 2>&1; \
+	  status=$$?; grep -v '^\[' $(BUILD)/reports/loop_report.txt; exit $$status
 	$(OPENROAD) -python -exit scripts/check_floorplan.py \
 	  --floorplan $(BUILD)/2_floorplan.odb --placed $(BUILD)/3_2_place.odb
 

@@ -61,6 +61,12 @@ else
   missed=$((missed + 1))
 fi
 
+# Clock and selector loop reports on a database that is not there
+expect_fail clock_report "CLOCK REPORT FAIL" \
+  env CLOCK_DB="$work/absent.odb" openroad -no_init -exit scripts/clock_report.tcl
+expect_fail loop_report "SELECTOR LOOP FAIL" \
+  env LOOP_DB="$work/absent.odb" openroad -no_init -exit scripts/loop_report.tcl
+
 # Cell report on a netlist summary that is not one
 echo "not a stat" > "$work/stat.json"
 expect_fail cell_report "is not a Yosys stat" python3 scripts/cell_report.py "$work/stat.json"
