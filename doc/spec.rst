@@ -319,7 +319,10 @@ are cut, because rows narrower than 14 um get no tap.
 
 The 1,190 signal pins sit on the south edge in the order of the interface
 specification, on M3 at 0.216 um (six M3 tracks), from x = 11.13 um to
-267.96 um. M3 carries no supply strap, so no pin lies under one.
+267.96 um. M3 carries no supply strap, so no pin lies under one. Every
+signal port meets a buffer at its pin, so that the neighbour sees one known
+load or driver. Ports whose net reaches anything but a single buffer get a
+BUFx4 after the clock tree is built.
 
 8 Clocks and timing budgets
 ===========================
