@@ -70,12 +70,12 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Setup, then hold at FF
-# Setup is repaired 10 ps past zero. Hold is repaired 35 ps past zero,
-# because the clock wires of the global route moved hold from +9.7 to
-# -34.2 ps at 3,888 endpoints, and repair there took over half an hour.
+# Hold is repaired 10 ps past zero and setup 10 ps, to cover the step from
+# placement estimates to extracted wires. A hold margin of 35 ps here took
+# 14,141 buffers and cost 26 ps of setup.
 repair_design
 repair_timing -setup -setup_margin 10 -max_passes 200
-repair_timing -hold  -hold_margin 35 -max_buffer_percent 30 -allow_setup_violations
+repair_timing -hold  -hold_margin 10 -max_buffer_percent 30 -allow_setup_violations
 
 detailed_placement
 check_placement -verbose

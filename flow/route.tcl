@@ -29,7 +29,8 @@ report_tns -digits 1
 # Repair on global route parasitics
 # The margins cover the step from global route estimates to extracted
 # wires, which left one slew 17 ps over and twelve crossing paths 7 ps
-# short of hold in the first routed run with a hold margin of 8 ps.
+# short of hold in the first routed run with a hold margin of 8 ps. With
+# 20 ps, hold repair here had not finished after 30 minutes.
 repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement 100
@@ -37,7 +38,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_dr
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -max_passes 100
-repair_timing -hold  -hold_margin 15 -max_buffer_percent 30 -allow_setup_violations
+repair_timing -hold  -hold_margin 10 -max_buffer_percent 30 -allow_setup_violations
 global_route -start_incremental
 detailed_placement -max_displacement 100
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
