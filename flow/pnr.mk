@@ -91,11 +91,11 @@ $(PNR_BUILD)/6_final.gds: $(PNR_BUILD)/6_final.odb
 	  --output $(PNR_BUILD)/klayout.lyt --lef-files $(ASAP7_LEFS) --reference-dir $(PNR_BUILD)
 	# The macros have abstracts only, so their cells stay empty in the GDS.
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pbuf -rd in_def=$(PNR_BUILD)/6_final.def \
-	  -rd in_files="$(ASAP7_GDS)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd in_files="$(ASAP7_GDS)" -rd seal_file="" -rd out_file=$(PNR_BUILD)/6_final.tmp.gds \
 	  -rd tech_file=$(PNR_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_BUILD)/logs/6_gds.log 2>&1 \
-	  || { tail -20 $(PNR_BUILD)/logs/6_gds.log; rm -f $@.tmp; exit 1; }
-	mv $@.tmp $@
+	  || { tail -20 $(PNR_BUILD)/logs/6_gds.log; rm -f $(PNR_BUILD)/6_final.tmp.gds; exit 1; }
+	mv $(PNR_BUILD)/6_final.tmp.gds $@
 
 # --------------------------------------------------------------------------
 # Floorplan and scan targets
