@@ -23,6 +23,9 @@ CELL_NAME = re.compile(r"^\w+_ASAP7_75t_(R|L|SL|SRAM)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 MODULE = re.compile(r"^\s*module\s+(\\\S+|[\w$]+)(.*?)^\s*endmodule", re.M | re.S)
 UNNAMED = "(unnamed logic)"
+# Fillers, taps and decaps of a routed netlist carry no logic and are not
+# counted.
+PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
 
 
 class ReportError(Exception):
@@ -65,7 +68,8 @@ def read_netlist(path):
         module = plain(match.group(1))
         body = match.group(2)
         instances = [(cell, plain(name)) for cell, name in INSTANCE.findall(body)
-                     if cell not in ("module", "input", "output", "inout", "wire", "reg", "assign")]
+                     if cell not in ("module", "input", "output", "inout", "wire", "reg", "assign")
+                     and not cell.startswith(PHYSICAL)]
         cells[module] = collections.Counter(cell for cell, _ in instances)
         names[module] = instances
     if not cells:
