@@ -273,12 +273,12 @@ table from the synthesis of the committed RTL.
 =============================  ===================  ==============================
 Quantity                       Value                Derivation
 =============================  ===================  ==============================
-Standard-cell area             7,005 um2            synthesis, CLASSES = 6
+Standard-cell area             7,107 um2            synthesis, CLASSES = 6
 Macro area                     26,018 um2           8 x 2,793 + 2 x 1,556 + 2 x 281
-Core area                      62,314 um2           (7,005 + 26,018) / 0.53
-Core height                    226.80 um            sqrt(area / 1.2), in steps of 2.16 um
-Core width                     274.75 um            area / height, in 0.054 um sites
-Die                            279.07 x 231.12 um   core and a 2.16 um margin
+Core area                      62,499 um2           (7,107 + 26,018) / 0.53
+Core height                    228.96 um            sqrt(area / 1.2), in steps of 2.16 um
+Core width                     272.97 um            area / height, in 0.054 um sites
+Die                            277.29 x 233.28 um   core and a 2.16 um margin
 =============================  ===================  ==============================
 
 The 2.16 um step is common to the 0.27 um rows and the M4 tracks of the
@@ -295,13 +295,13 @@ table.
 ================  ======================================  ====================================
 Region            Position and size                       Contents
 ================  ======================================  ====================================
-Port strip        south, 58.32 um deep                    input and output registers of each
+Port strip        south, 60.48 um deep                    input and output registers of each
                                                           lane under its pins, control group
                                                           in the middle
 West cell block   two columns of two 256x256 macros,      slice 0 (bits 255:0) of both halves,
-                  168.48 um tall, 28.99 um channel        west column MY and east column R0
+                  168.48 um tall, 28.09 um channel        west column MY and east column R0
 East cell block   mirrored                                slice 1 (bits 511:256)
-Control column    83.77 um wide between the blocks        selector, queue table, free maps,
+Control column    83.79 um wide between the blocks        selector, queue table, free maps,
                                                           link macros, and the two overflow
                                                           macros at its north end
 ================  ======================================  ====================================
@@ -318,8 +318,8 @@ are cut, because rows narrower than 14 um get no tap.
 --------
 
 The 1,190 signal pins sit on the south edge in the order of the interface
-specification, on M3 at 0.216 um (six M3 tracks), from x = 11.13 um to
-267.96 um. M3 carries no supply strap, so no pin lies under one. Every
+specification, on M3 at 0.216 um (six M3 tracks), from x = 10.23 um to
+267.06 um. M3 carries no supply strap, so no pin lies under one. Every
 signal port meets a buffer at its pin, so that the neighbour sees one known
 load or driver. Ports whose net reaches anything but a single buffer get a
 BUFx4 after the clock tree is built.
@@ -376,8 +376,9 @@ macros, and M7 straps of 0.544 um at a 10.8 um pitch, which are the
 block's supply pins. The macros' M4 rails connect to the M5 straps. The
 chip's M8 straps run east to west at a 21.6 um pitch for each net, VDD
 and VSS 10.8 um apart, and feed the M7 straps where they cross. The
-sign-off sources stand at those crossings, 286 for VDD and 260 for VSS
-(signoff/power.toml, written by scripts/power_sources.py).
+sign-off sources stand at those crossings, 275 for VDD and 260 for VSS
+(signoff/power.toml, written by scripts/power_sources.py from the
+floorplan, and written again whenever the outline changes).
 
 The macro power estimates add up to 112 mW (8 x 12, 2 x 5 and 2 x 3). The
 static drop limit is 3% of 0.63 V, 18.9 mV, on each rail. The block is

@@ -59,3 +59,39 @@ stage was not reached or the figure was not measured.
      - --
      - --
      - 33,955 design
+   * - `synth_flops <synth_flops.rst>`_
+     - 3b59eb9
+     - synthesis, check against the RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 7,107 cells
+   * - `cts_01 <cts_01.rst>`_
+     - ce7dc00, 68d8fed
+     - clock tree and repair
+     - +4.7
+     - 0
+     - +6.5
+     - --
+     - --
+     - 33,980 design
+   * - `route_01 <route_01.rst>`_
+     - ce7dc00, 68d8fed
+     - detailed route, fill, GDS, whole sign-off
+     - +14.3
+     - 0
+     - -7.0
+     - 0
+     - 0
+     - 7,841 cells
+   * - `route_02 <route_02.rst>`_
+     - 3b59eb9 to 68ccb3e
+     - detailed route, fill, GDS, whole sign-off
+     - +10.9
+     - 0
+     - -8.0
+     - 0
+     - 0
+     - 61,026 cells
