@@ -38,7 +38,7 @@ macros' typical-only views and are estimates.
 | Scan | 16 chains, one clock each, full scan | 15 on core_clk (572 to 573), 1 on reg_clk (341); shift simulation passes on the routed netlist | `scripts/scan_shift.py` |
 | Clock trees | macros and flops at one insertion delay, reg_clk balanced | core_clk flops 333.7 ps mean, macros 345.9 ps mean, reg_clk 363.6 ps at SS | `scripts/clock_report.tcl`, pending |
 | Clock pin slew | <= 60 ps at TT (sign-off) | 91.0 ps at 2 of 8,925 pins | sign-off `clocks`, pending |
-| Static IR drop | <= 3% per rail | VDD 2.08%, VSS 1.99% | sign-off `ir` |
+| Static IR drop | <= 3% per rail | VDD 2.08%, VSS 1.99% (`ir` passes 2 of 2 with the sources of 9472c7a) | sign-off `ir` |
 | Power | recorded | 178.0 mW, of which 112 mW are the macro estimates | sign-off `power`, sustained workload |
 | DRC, LVS | clean | pass, pass | sign-off `drc`, `lvs` |
 | Four-state reset | no control output unknown after reset | pass, 443 cycles | `scripts/reset_sim.sh` |
