@@ -18,7 +18,9 @@ signoff/pending and below.
 The figures below come from the full build of commit 68ccb3e in a
 fresh clone and its whole sign-off run ([route_02](runs/route_02.rst)),
 with the supply sources of commit 9472c7a for the drop. Later commits
-change only documents, records and own-check reporting. Slack is from
+change the temporary name of the GDS write, the supply sources, the cell
+report's treatment of fillers, documents and records, none of which
+moves the layout. Slack is from
 sign-off's extracted parasitics. Paths that touch a macro rest on the
 macros' typical-only views and are estimates.
 
