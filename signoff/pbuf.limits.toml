@@ -79,3 +79,8 @@ min = 0.95
 [[goal]]
 figure = "bench_max_read_latency_cycles"
 max = 5
+
+# the outline fixed at RTL freeze, 53% starting utilization near 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 64700
