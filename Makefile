@@ -39,6 +39,9 @@ $(BUILD)/stamps/route: FORCE
 $(BUILD)/stamps/droute: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/detail_route.tcl
 
+$(BUILD)/stamps/hold: FORCE
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/hold_eco.tcl constraints/func.sdc
+
 $(BUILD)/stamps/finish: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/finish.tcl flow/picture_routed.py
 
@@ -46,6 +49,7 @@ SYNTH_RTL := $(RTL)
 
 include flow/synth.mk
 include flow/pnr.mk
+include flow/views.mk
 include model/model.mk
 
 # Function
@@ -71,7 +75,7 @@ ci test:
 # held to the targets that the command does not measure.
 SIGNOFF_OUT := build/signoff/pbuf
 
-signoff: gds
+signoff: gds views
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 | tee build/signoff.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff.log; echo $$? > build/signoff.status
 	$(MAKE) -k own-checks

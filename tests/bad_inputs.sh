@@ -71,6 +71,19 @@ expect_fail loop_report "SELECTOR LOOP FAIL" \
 echo "not a stat" > "$work/stat.json"
 expect_fail cell_report "is not a Yosys stat" python3 scripts/cell_report.py "$work/stat.json"
 
+# Views read back: the two westmost pins swapped in the abstract, a timing
+# model cut off inside a group, and the other views missing
+mkdir -p "$work/views"
+PLACED_ODB="$placed" PLACED_LEF="$work/placed.lef" openroad -no_init -exit tests/cases/placed_abstract.tcl \
+  > "$work/placed_abstract.log" 2>&1 || { echo "cannot write the placed abstract"; tail -n 5 "$work/placed_abstract.log"; exit 1; }
+python3 tests/cases/break_views.py "$work/placed.lef" "$work/views/pbuf.lef" \
+  > "$work/break_views.log" 2>&1 || { echo "cannot plant the swapped pins"; tail -n 5 "$work/break_views.log"; exit 1; }
+cp tests/cases/truncated_model.lib "$work/views/pbuf_ss.lib"
+for fault in "FAIL lef.order" "FAIL lib_ss.parse" "FAIL files"; do
+  expect_fail "views_${fault##* }" "$fault" \
+    openroad -python -exit scripts/check_views.py --odb "$placed" --views "$work/views" --name pbuf
+done
+
 # Stage stamp with a missing input
 expect_fail stamp "missing input" python3 scripts/stamp.py "$work/stamp" "$work/absent.tcl"
 
