@@ -25,7 +25,7 @@ $(BUILD)/stamps/floorplan: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl constraints/func.sdc
 
 $(BUILD)/stamps/place: FORCE
-	@python3 scripts/stamp.py $@ flow/setup.tcl flow/place.tcl flow/scan.tcl flow/scan_enable.tcl flow/picture.py
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/place.tcl flow/port_lanes.tcl flow/scan.tcl flow/scan_enable.tcl flow/picture.py
 
 $(BUILD)/stamps/cts: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/cts.tcl
@@ -53,8 +53,9 @@ include flow/views.mk
 include model/model.mk
 
 # Function
+# The bench reads no layout, so it takes no supply sources.
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+	signoff run $(CONFIG) --only lock,design,bench -D sources=/dev/null --out build/signoff_bench
 
 model-cases:
 	python3 scripts/model_cases.py
@@ -63,7 +64,7 @@ trace:
 	python3 scripts/trace_compare.py
 
 # Constraints and taps on the placed database
-early: $(BUILD)/3_2_place.odb
+early: $(BUILD)/3_2_place.odb $(BUILD)/power_sources.toml
 	signoff run $(CONFIG) --early $(BUILD)/3_2_place.odb --out build/signoff_early
 
 # Checks of every landing
@@ -75,7 +76,7 @@ ci test:
 # held to the targets that the command does not measure.
 SIGNOFF_OUT := build/signoff/pbuf
 
-signoff: gds views
+signoff: gds sources views
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 | tee build/signoff.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff.log; echo $$? > build/signoff.status
 	$(MAKE) -k own-checks

@@ -265,10 +265,13 @@ The block has no multicycle or false path inside a clock.
 7.1 Outline
 -----------
 
-The core holds the synthesized cells and the macros at the starting
-utilization of 53%, as OpenROAD counts it, with width to height near 1.2
-and the long edge to the south. The sizes are derived in the following
-table from the synthesis of the committed RTL.
+The outline is that of the frozen RTL, which holds the synthesized cells
+and the macros at the starting utilization of 53%, as OpenROAD counts it,
+with width to height near 1.2 and the long edge to the south. It is fixed
+from the RTL freeze on, so a later RTL change moves the utilization and
+not the outline. The floorplan check holds the utilization within 53 +/- 1%.
+The sizes are derived in the following table from the synthesis of the
+frozen RTL.
 
 =============================  ===================  ==============================
 Quantity                       Value                Derivation
@@ -278,12 +281,19 @@ Macro area                     26,018 um2           8 x 2,793 + 2 x 1,556 + 2 x 
 Core area                      62,499 um2           (7,107 + 26,018) / 0.53
 Core height                    228.96 um            sqrt(area / 1.2), in steps of 2.16 um
 Core width                     272.97 um            area / height, in 0.054 um sites
-Die                            277.29 x 233.28 um   core and a 2.16 um margin
+Die                            277.29 x 233.28 um   core and a 2.16 um margin, 64,686 um2
 =============================  ===================  ==============================
 
 The 2.16 um step is common to the 0.27 um rows and the M4 tracks of the
 macro pins, so macros stacked from the north edge keep their pins on
 track.
+
+The planned size of about 49,000 cells as placed is corrected to about
+54,000 at CLASSES = 6. Synthesis gave 58,064 cells at eight classes and
+51,079 at six, the smallest count allowed. The first complete placement
+held 53,804 cells without taps, and the frozen RTL synthesizes to 52,791
+cells and places at 54,174 without taps. The design is neither padded nor
+cut to reach a size.
 
 7.2 Regions
 -----------
@@ -313,6 +323,14 @@ corridors beside them, split between the two blocks. Every macro is
 flush with the north edge or with the macro above it, and keeps a
 2.16 um halo. Rows in the corridors beside the overflow and link macros
 are cut, because rows narrower than 14 um get no tap.
+
+Each byte lane's eight input registers are stacked under its write pins
+and its eight output registers under its read pins, one register on every
+other row from the south edge of the core. Placement finds them by
+following each port net to its first flop, holds them there through
+global placement, and then releases them to repair and legalization,
+which move them only locally. The free rows between them take the
+inverters and buffers at the pins.
 
 7.3 Pins
 --------
@@ -351,18 +369,41 @@ an estimate. Each macro input needs 50 ps of hold at every corner, which
 the channels leave room to buffer.
 
 The ``core_clk`` tree is built for the flops alone, with LVT buffers
-and leaf clusters of up to 24 flops within 40 um. The ten clock gates of
-the byte lanes' port registers get buffers ahead of them where their
-flops come out more than 12 ps before the ungated flops. The fourteen
-macro clock pins are taken off the net before the tree is built. Each
-macro then gets a buffer beside its clock pins, fed through a repeater
-from the tree level at which the macro comes out within 30 ps of the
-flops, starting from the net above the nearest leaf. A long wire to a
-macro adds delay that the flops do not see, so the macros in the north
-row hang three levels up. The ``reg_clk`` tree has 341 sinks and comes
-out about 240 ps before ``core_clk``, so buffers at its root bring its
-mean register latency to within 12 ps of the ``core_clk`` mean, which
-keeps the paths between the domains balanced. The chip keeps the skew
+and leaf clusters of up to 16 flops within 30 um. A flop that the tree
+builder hangs on a branch net beside its leaf buffers gets a leaf buffer
+of its own, because such outliers broke the 60 ps clock pin slew at TT.
+The ten clock gates of the byte lanes' port registers get buffers ahead
+of them where their flops come out more than 12 ps before the ungated
+flops.
+
+The fourteen macro clock pins are taken off the net before the tree is
+built. Each macro then gets a buffer beside its clock pins, fed through a
+repeater from the tree level at which the macro comes out nearest its
+target, starting from the net above the nearest leaf. The target leads
+the mean of the ungated flops by 25 ps at SS. The lead is chosen from the
+setup slack that the routed block of run route_02 measured on each side
+of the macros, given in the following table. Every macro input needs
+50 ps of hold, so an early macro clock moves read-side slack, of which
+there is plenty, to the write side, where it saves hold buffers.
+
+============================================  =================  ==========
+Side                                          Worst setup at SS  Hold at FF
+============================================  =================  ==========
+Write data, A2 and hold registers to macro    175.9 ps           -8.0 ps
+Address, overflow macro                       56.2 ps            56.1 ps
+Chip enable                                   153.6 ps           12.7 ps
+Write enable                                  473.4 ps           75.3 ps
+Macro output to R2 and queue table            264.0 ps           177.4 ps
+============================================  =================  ==========
+
+The ``reg_clk`` tree has 341 sinks and comes out about 240 ps before
+``core_clk``, so buffers at its root bring its mean register latency to
+the ``core_clk`` mean. The placement estimate overstates the deep
+``core_clk`` tree by about 28 ps more than the short ``reg_clk`` chain
+(route_02 read 374.6 and 376.8 ps at placement and 333.7 and 363.6 ps
+extracted), so the root buffers aim 27.7 ps below the estimated
+``core_clk`` mean. The clock report checks the extracted means on every
+build against the 15 ps of this plan. The chip keeps the skew
 between the two clock pins within the 20 ps that the interface allows,
 and the constraints add it to the setup and hold uncertainty of the paths
 between the domains.
@@ -376,15 +417,18 @@ macros, and M7 straps of 0.544 um at a 10.8 um pitch, which are the
 block's supply pins. The macros' M4 rails connect to the M5 straps. The
 chip's M8 straps run east to west at a 21.6 um pitch for each net, VDD
 and VSS 10.8 um apart, and feed the M7 straps where they cross. The
-sign-off sources stand at those crossings, 275 for VDD and 260 for VSS
-(signoff/power.toml, written by scripts/power_sources.py from the
-floorplan, and written again whenever the outline changes).
+sign-off sources stand at those crossings, 275 for VDD and 260 for VSS.
+They are written into the build folder by scripts/power_sources.py from
+each new floorplan database (``make sources``), and the sign-off
+configuration includes them from there, so the drop is always judged at
+the straps of the floorplan that was built.
 
 The macro power estimates add up to 112 mW (8 x 12, 2 x 5 and 2 x 3). The
-static drop limit is 3% of 0.63 V, 18.9 mV, on each rail. The block is
-the lowest level of the chip and is judged from its M7 straps, so the
-whole 3% is its own. The drop of the chip's grid above M7 is the chip's
-share.
+static drop limit is 3% of 0.63 V, 18.9 mV, on each rail, from the bump
+to the cell. The block is judged from the crossings of its M7 straps with
+the chip's M8 straps, and the drops of the two levels add, so what the
+block's own drop leaves of the 3% is the chip's share. The integration
+notes give both.
 
 10 Scan
 =======

@@ -61,6 +61,51 @@ source $root/flow/clock_latency.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Stray sinks
+# The builder hangs a few outlying flops straight on a branch net beside
+# its leaf buffers. In route_02 two such read port flops, 62 and 81 um from
+# their branch buffer, had 91 ps of clock slew at TT. A flop on a net that
+# also drives clock buffers, more than 40 um from the net's driver, gets a
+# leaf buffer of its own beside it.
+set strays 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" } {
+    continue
+  }
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set flops {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] ne "INPUT" } {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr { (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) }]
+    if { [string match BUF* $master] || [string match INV* $master] } {
+      incr buffers
+    } elseif { [string match SDFH* $master] && $distance > 40.0 } {
+      lappend flops $iterm
+    }
+  }
+  if { $buffers == 0 } {
+    continue
+  }
+  foreach iterm $flops {
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer \
+      -buffer_cell BUFx4_ASAP7_75t_L \
+      -load_pins   [get_pins [[$iterm getInst] getName]/CLK] \
+      -location    [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name clock_stray_$strays \
+      -net_name    clock_stray_net_$strays
+    incr strays
+  }
+}
+puts "Clock: $strays stray flops given a leaf buffer"
+detailed_placement
+estimate_parasitics -placement
+
 # Tree nets
 # A leaf drives flops. It is free when no clock gate stands above it.
 proc clock_source { net } {
@@ -148,8 +193,15 @@ detailed_placement
 # low, fed through a repeater from a tree net. The repeater starts at the
 # net above the leaf nearest to the macro, placed at that net's pin that
 # lies nearest, and moves up one level while the macro comes out more than
-# 30 ps after the free flops' mean, since the long wire to a macro adds
-# delay that the flops do not see.
+# 12 ps after its target, since the long wire to a macro adds delay that
+# the flops do not see. Delay buffers ahead of the repeater raise a macro
+# that comes out more than 12 ps early.
+#
+# The target leads the free flops by 25 ps. Every macro input needs 50 ps
+# of hold, while the read side had 264 ps of setup slack and the write
+# side 56 ps at its worst (overflow address) in route_02, so an early
+# macro clock trades read slack for hold on the write side.
+set macro_lead 25.0
 proc nearest_pin { net x y } {
   set best {}
   set best_distance 1e18
@@ -181,6 +233,7 @@ foreach iterm $macro_clocks {
   dict lappend macro_groups [[$iterm getInst] getName] $iterm
 }
 set core_mean [mean_latency $free_flops core_clk ss]
+set macro_target [expr { $core_mean - $macro_lead }]
 set index 0
 dict for {name iterms} $macro_groups {
   set box [[lindex $iterms 0] getBBox]
@@ -223,7 +276,7 @@ dict for {name iterms} $macro_groups {
   set clock_pin [sta::find_pin $name/[[[lindex $iterms 0] getMTerm] getName]]
   set latency [mean_latency [list $clock_pin] core_clk ss]
   set moves 0
-  while { $latency - $core_mean > 30.0 && $moves < 4 } {
+  while { $latency - $macro_target > 12.0 && $moves < 5 } {
     set above [parent_net $source]
     if { $above eq "" } {
       break
@@ -238,7 +291,7 @@ dict for {name iterms} $macro_groups {
     set latency [mean_latency [list $clock_pin] core_clk ss]
   }
   set delays 0
-  while { $core_mean - $latency > 15.0 && $delays < 8 } {
+  while { $macro_target - $latency > 12.0 && $delays < 8 } {
     lassign [[$repeater findITerm A] getAvgXY] found x y
     insert_buffer \
       -buffer_cell BUFx4_ASAP7_75t_L \
@@ -250,8 +303,8 @@ dict for {name iterms} $macro_groups {
     estimate_parasitics -placement
     set latency [mean_latency [list $clock_pin] core_clk ss]
   }
-  puts [format "Clock: %-48s from %-32s %d levels up, %d delay buffers, %.1f ps against %.1f ps" \
-    $name [$source getName] $moves $delays $latency $core_mean]
+  puts [format "Clock: %-48s from %-32s %d levels up, %d delay buffers, %.1f ps against a target of %.1f ps" \
+    $name [$source getName] $moves $delays $latency $macro_target]
   incr index
 }
 global_connect
@@ -263,9 +316,17 @@ estimate_parasitics -placement
 # The register clock has a few hundred sinks and so a shallower tree than
 # core_clk. Buffers at its root make up the difference in mean register
 # latency at SS, so that paths between the clocks see little skew.
+#
+# The placement estimate overstates the deep core_clk tree more than the
+# shallow reg_clk chain. In route_02 it read core_clk 374.6 and reg_clk
+# 376.8 ps, and extraction 333.7 and 363.6 ps, so reg_clk is aimed 27.7 ps
+# below core_clk here. The clock report checks the result on every build.
+set reg_offset   27.7
 set core_latency [mean_clock_arrival core_clk ss]
 set reg_latency  [mean_clock_arrival reg_clk ss]
-puts [format "Clock: mean register latency core_clk %.1f ps, reg_clk %.1f ps" $core_latency $reg_latency]
+set reg_target   [expr { $core_latency - $reg_offset }]
+puts [format "Clock: mean register latency core_clk %.1f ps, reg_clk %.1f ps, reg_clk target %.1f ps" \
+  $core_latency $reg_latency $reg_target]
 
 set root_x 0
 set root_y 0
@@ -273,10 +334,11 @@ foreach bterm [[$block findNet reg_clk] getBTerms] {
   lassign [$bterm getFirstPinLocation] found root_x root_y
 }
 # Each buffer adds about 25 ps, so the first estimate places all but the
-# last one or two at once.
+# last one or two at once, and the last goes in only if it brings the
+# mean nearer to the target.
 set added 0
-while { $core_latency - $reg_latency > 12.0 && $added < 12 } {
-  set count [expr { max(1, int(($core_latency - $reg_latency) / 25.0) - 1) }]
+while { $reg_target - $reg_latency > 12.5 && $added < 12 } {
+  set count [expr { max(1, int(($reg_target - $reg_latency) / 25.0) - 1) }]
   for { set step 0 } { $step < $count } { incr step } {
     insert_buffer \
       -buffer_cell BUFx4_ASAP7_75t_L \

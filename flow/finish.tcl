@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_design $build/5_2_route.odb
+load_design $build/5_3_hold.odb
 
 # Fill
 # Every row is filled, so that the wells and rails run unbroken. Each

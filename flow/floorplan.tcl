@@ -11,19 +11,24 @@ check_constraints floorplan
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc snap { value step } {
-  return [expr { round($value / $step) * $step }]
-}
-
 proc snap_down { value step } {
   return [expr { floor($value / $step + 1e-6) * $step }]
 }
 
 # Outline
-# The core holds the cells and macros at 53% starting utilization, as
-# OpenROAD counts it.  Its height is a multiple of 2.16 um, the common step
-# of the rows and the M4 tracks, so that macros stacked from the north edge
-# keep their M4 pins on track.
+# The outline is that of the frozen RTL at 53% starting utilization, and is
+# fixed from the freeze on, so an RTL change moves the utilization instead.
+# The core height is a multiple of 2.16 um, the common step of the rows and
+# the M4 tracks, so that macros stacked from the north edge keep their M4
+# pins on track.
+set core_width  272.97
+set core_height 228.96
+set margin      2.16
+set site_width  0.054
+set track_step  2.16
+set die_width   [expr { $core_width + 2 * $margin }]
+set die_height  [expr { $core_height + 2 * $margin }]
+
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,19 +40,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr { $cell_area + $area }]
   }
 }
-
-set utilization 0.53
-set aspect      1.2
-set site_width  0.054
-set row_height  0.27
-set track_step  2.16
-set margin      2.16
-
-set core_target [expr { ($cell_area + $macro_area) / $utilization }]
-set core_height [snap [expr { sqrt($core_target / $aspect) }] $track_step]
-set core_width  [snap [expr { $core_target / $core_height }] $site_width]
-set die_width   [expr { $core_width + 2 * $margin }]
-set die_height  [expr { $core_height + 2 * $margin }]
 
 puts [format "Cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \

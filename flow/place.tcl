@@ -19,6 +19,89 @@ tapcell \
   -halo_width_y   2.16
 global_connect
 
+# Port registers
+# Each lane's input registers are stacked under its write pins and its
+# output registers under its read pins, on every other row from the south
+# edge, and held there through global placement, so that the logic behind
+# them comes to the pins.  The free rows between them take the inverters
+# and buffers at the pins.
+source $root/flow/port_lanes.tcl
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set strip  [expr { [$core yMin] + round(20.0 * $dbu) }]
+
+set south_rows {}
+foreach row [$block getRows] {
+  if { [[$row getBBox] yMin] < $strip } {
+    lappend south_rows [list [[$row getBBox] yMin] $row]
+  }
+}
+set south_rows [lsort -integer -index 0 $south_rows]
+
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [$inst isFixed] && [$box yMin] < $strip } {
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc clear_of { box taken } {
+  lassign $box x0 y0 x1 y1
+  foreach other $taken {
+    lassign $other ox0 oy0 ox1 oy1
+    if { $x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set port_registers {}
+set lanes [port_lanes]
+foreach entry $lanes {
+  lassign $entry lane west east bits
+  foreach byte {0 1} {
+    set byte_bits [lrange $bits [expr { 8 * $byte }] [expr { 8 * $byte + 7 }]]
+    set byte_west [expr { $west + $byte * ($east - $west) / 2 }]
+    set centre    [expr { $byte_west + ($east - $west) / 4 }]
+    set level     0
+    foreach pair $byte_bits {
+      set register [lindex $pair 1]
+      set master   [$register getMaster]
+      set width    [$master getWidth]
+      set placed   0
+      while { !$placed && $level < [llength $south_rows] } {
+        set row    [lindex $south_rows $level 1]
+        set site   [[$row getSite] getWidth]
+        set origin [[$row getBBox] xMin]
+        set y      [[$row getBBox] yMin]
+        set x      [expr { $origin + round(($centre - $width / 2.0 - $origin) / $site) * $site }]
+        foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+          set box [list [expr { $x + $shift * $site }] $y [expr { $x + $shift * $site + $width }] [expr { $y + [$master getHeight] }]]
+          if { [clear_of $box $taken] } {
+            $register setOrient [$row getOrient]
+            $register setLocation [lindex $box 0] $y
+            $register setPlacementStatus LOCKED
+            lappend taken $box
+            lappend port_registers $register
+            set placed 1
+            break
+          }
+        }
+        incr level [expr { $placed ? 2 : 1 }]
+      }
+      if { !$placed } {
+        puts "Error: no room under lane $lane for [$register getName]"
+        exit 1
+      }
+    }
+  }
+}
+puts "Port registers: [llength $port_registers] held under the pins of [llength $lanes] lanes"
+
 # Global placement
 set density 0.60
 # Timing-driven placement runs repair_design while the scan inputs still
@@ -49,6 +132,12 @@ global_placement \
   -density      $density \
   -pad_left     1 \
   -pad_right    1
+
+# Repair and legalization may resize the port registers and move them
+# locally.
+foreach register $port_registers {
+  $register setPlacementStatus PLACED
+}
 
 # ECO room
 # The ECO adds or moves up to 300 cells in the selector. A blockage sized
@@ -190,6 +279,7 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 > $reports/3_place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_drv.rpt
+report_port_distance $reports/port_distance.txt
 
 # Worst paths with their depth in cells
 proc path_summary { paths } {

@@ -9,17 +9,21 @@ OPENROAD    ?= openroad
 
 export PNR_BUILD PNR_NETLIST PNR_SDC
 
-.PHONY: floorplan place cts route droute finish final gds check-floorplan
+.PHONY: floorplan sources place cts route droute hold finish final gds check-floorplan
 
-floorplan: $(PNR_BUILD)/2_floorplan.odb
+floorplan: $(PNR_BUILD)/2_floorplan.odb $(PNR_BUILD)/power_sources.toml
 
-place: $(PNR_BUILD)/3_2_place.odb
+sources: $(PNR_BUILD)/power_sources.toml
+
+place: $(PNR_BUILD)/power_sources.toml $(PNR_BUILD)/3_2_place.odb
 
 cts: $(PNR_BUILD)/4_2_cts.odb
 
 route: $(PNR_BUILD)/5_1_grt.odb
 
 droute: $(PNR_BUILD)/5_2_route.odb
+
+hold: $(PNR_BUILD)/5_3_hold.odb
 
 finish: $(PNR_BUILD)/6_final.odb
 
@@ -34,6 +38,13 @@ $(PNR_BUILD)/2_floorplan.odb: $(PNR_NETLIST) $(PNR_BUILD)/stamps/floorplan
 	$(OPENROAD) -no_init -exit flow/floorplan.tcl > $(PNR_BUILD)/logs/2_floorplan.log 2>&1 \
 	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/2_floorplan.log | tail -20; rm -f $@; exit 1; }
 	test -f $@
+
+# The sign-off configuration includes these sources from the build, so the
+# drop is always judged at the straps of the floorplan that was built.
+$(PNR_BUILD)/power_sources.toml: $(PNR_BUILD)/2_floorplan.odb scripts/power_sources.py
+	$(OPENROAD) -python -exit scripts/power_sources.py --db $< --out $@.tmp > $(PNR_BUILD)/logs/2_sources.log 2>&1 \
+	  || { tail -5 $(PNR_BUILD)/logs/2_sources.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
 
 # --------------------------------------------------------------------------
 # Placement
@@ -73,7 +84,13 @@ $(PNR_BUILD)/5_2_route.odb: $(PNR_BUILD)/5_1_grt.odb $(PNR_BUILD)/stamps/droute
 	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/5_2_route.log | tail -20; rm -f $@; exit 1; }
 	test -f $@
 
-$(PNR_BUILD)/6_final.odb: $(PNR_BUILD)/5_2_route.odb $(PNR_BUILD)/stamps/finish
+# Hold repair on the extracted routed block, with an incremental route
+$(PNR_BUILD)/5_3_hold.odb: $(PNR_BUILD)/5_2_route.odb $(PNR_BUILD)/stamps/hold
+	$(OPENROAD) -no_init -exit flow/hold_eco.tcl > $(PNR_BUILD)/logs/5_3_hold.log 2>&1 \
+	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/5_3_hold.log | tail -20; rm -f $@; exit 1; }
+	test -f $@
+
+$(PNR_BUILD)/6_final.odb: $(PNR_BUILD)/5_3_hold.odb $(PNR_BUILD)/stamps/finish
 	$(OPENROAD) -no_init -exit flow/finish.tcl > $(PNR_BUILD)/logs/6_finish.log 2>&1 \
 	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/6_finish.log | tail -20; rm -f $@; exit 1; }
 	test -f $@

@@ -9,7 +9,11 @@ Efate-PBUF flow runs
 The following table lists every flow run that decided something, failed
 ones included. Slack is at SS in ps, with ideal clocks and estimated
 parasitics until the clock tree and routing exist. A dash means that the
-stage was not reached or the figure was not measured.
+stage was not reached or the figure was not measured, and a blank cell
+that the record does not give the figure. Area is the standard-cell area,
+except after placement, where it is OpenROAD's design area, which includes
+the 26,018 um2 of the macros. Cells are standard cells, with taps after
+placement and without taps and fillers after routing.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +27,7 @@ stage was not reached or the figure was not measured.
      - Overflow
      - DRC
      - Area (um2)
+     - Cells
    * - `synth_classes <synth_classes.rst>`_
      - 36b2ecd, ab7a423
      - synthesis
@@ -31,10 +36,12 @@ stage was not reached or the figure was not measured.
      - --
      - --
      - --
-     - 7,005 cells
+     - 7,005
+     - 48,989
    * - `place_stall <place_stall.rst>`_
      - before c031e74
      - global placement, repair stalled
+     - --
      - --
      - --
      - --
@@ -49,7 +56,8 @@ stage was not reached or the figure was not measured.
      - --
      - --
      - --
-     - 33,977 design
+     - 33,977
+     - 59,358
    * - `place_02 <place_02.rst>`_
      - f215c6d
      - detailed placement
@@ -58,7 +66,8 @@ stage was not reached or the figure was not measured.
      - --
      - --
      - --
-     - 33,955 design
+     -
+     - 58,952
    * - `synth_flops <synth_flops.rst>`_
      - 3b59eb9
      - synthesis, check against the RTL
@@ -67,7 +76,8 @@ stage was not reached or the figure was not measured.
      - --
      - --
      - --
-     - 7,107 cells
+     - 7,107
+     - 52,791
    * - `cts_01 <cts_01.rst>`_
      - ce7dc00, 68d8fed
      - clock tree and repair
@@ -76,7 +86,8 @@ stage was not reached or the figure was not measured.
      - +6.5
      - --
      - --
-     - 33,980 design
+     -
+     -
    * - `route_01 <route_01.rst>`_
      - ce7dc00, 68d8fed
      - detailed route, fill, GDS, whole sign-off
@@ -85,7 +96,8 @@ stage was not reached or the figure was not measured.
      - -7.0
      - 0
      - 0
-     - 7,841 cells
+     - 7,841
+     -
    * - `route_02 <route_02.rst>`_
      - 3b59eb9 to 68ccb3e
      - detailed route, fill, GDS, whole sign-off
@@ -94,4 +106,15 @@ stage was not reached or the figure was not measured.
      - -8.0
      - 0
      - 0
-     - 61,026 cells
+     - 7,924
+     - 61,026
+   * - `place_03 <place_03.rst>`_
+     - after f273669
+     - detailed placement, scratch global route
+     - +40.2
+     - 0
+     - --
+     - 0
+     - --
+     - 33,497
+     - 59,959

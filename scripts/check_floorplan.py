@@ -295,7 +295,8 @@ def check_outline(report, block, dbu, label):
     utilization = cells / (width * height)
     aspect = width / height
     report.item(f"{label}.utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                f"{100 * utilization:.1f}% of a {width:.2f} x {height:.2f} um core, target {100 * UTILIZATION:.0f}%")
+                f"{100 * utilization:.1f}% of a {width:.2f} x {height:.2f} um core, "
+                f"target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f}%")
     report.item(f"{label}.outline", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1] and width > height,
                 f"width to height {aspect:.3f}, long edge {'south' if width > height else 'west'}")
 

@@ -1,12 +1,17 @@
 # ===========================================================================
 # pbuf.toml -- sign-off configuration of the base revision
 # ===========================================================================
-include = ["signoff/pbuf.limits.toml", "signoff/power.toml"]
+include = ["signoff/pbuf.limits.toml", "$sources"]
 design  = "design.json"
 
-# the build folder, which a run can point elsewhere with -D build=FOLDER
+# build folder and supply sources
+# The sources are written into the build from its own floorplan (make
+# sources), so a run judges the drop of the floorplan that it reads. A run
+# that reads no layout, such as the bench, can take -D sources=/dev/null
+# before any floorplan exists.
 [vars]
-build = "build/pbuf"
+build   = "build/pbuf"
+sources = "$build/power_sources.toml"
 
 [files]
 synth = "$build/1_synth.v"

@@ -10,62 +10,73 @@ work=build/bad_inputs
 rm -rf "$work"
 mkdir -p "$work"
 
-caught=0
-missed=0
-
 # expect_fail NAME WORD COMMAND...: the command must exit non-zero and print WORD
+# Every case and its verdict are kept in files, so that cases run in the
+# background count too, and a case that ends without a verdict fails.
+cases=$work/cases.txt
+verdicts=$work/verdicts.txt
+: > "$cases"
+: > "$verdicts"
+
 expect_fail() {
-  local name=$1 word=$2
+  local name=$1 word=$2 verdict
   shift 2
+  echo "$name" >> "$cases"
   if "$@" > "$work/$name.log" 2>&1; then
-    echo "MISSED $name: the check passed"
-    missed=$((missed + 1))
+    verdict="MISSED $name: the check passed"
   elif ! grep -q -- "$word" "$work/$name.log"; then
-    echo "MISSED $name: failed without '$word'"
+    verdict="MISSED $name: failed without '$word'"
     tail -n 5 "$work/$name.log"
-    missed=$((missed + 1))
   else
-    echo "caught $name: $(grep -m1 -- "$word" "$work/$name.log")"
-    caught=$((caught + 1))
+    verdict="caught $name: $(grep -m1 -- "$word" "$work/$name.log")"
   fi
+  echo "$verdict"
+  echo "$verdict" >> "$verdicts"
 }
+
+# Scan shift with chain 7 cut in the middle
+# The slowest case, so it runs in the background from its own netlist of
+# the placed database while the others follow.
+chains=$(dirname "$placed")/reports/scan_chains.txt
+printf 'read_db {%s}\nwrite_verilog {%s}\n' "$placed" "$work/scan_netlist.v" > "$work/scan_netlist.tcl"
+openroad -exit -no_init "$work/scan_netlist.tcl" > "$work/scan_netlist.log" 2>&1 \
+  || { echo "cannot write the netlist of $placed"; tail -n 5 "$work/scan_netlist.log"; exit 1; }
+python3 tests/cases/break_scan_netlist.py "$work/scan_netlist.v" "$chains" cut 7 "$work/scan_cut.v" \
+  > "$work/break_scan.log" 2>&1 || { echo "cannot plant the cut chain"; tail -n 5 "$work/break_scan.log"; exit 1; }
+expect_fail scan_shift "SCAN SHIFT FAIL" \
+  python3 scripts/scan_shift.py "$placed" --netlist "$work/scan_cut.v" --out "$work/scan_shift" &
+scan_job=$!
+
+# Reset simulation with the read port's reset taken out
+mkdir -p "$work/bad_rtl"
+cp rtl/*.sv "$work/bad_rtl/"
+sed -i -f tests/cases/rd_port_no_reset.sed "$work/bad_rtl/pbuf_read_port.sv"
+expect_fail reset_sim "RESET X FAIL" bash scripts/reset_sim.sh --rtl "$work/bad_rtl" --out "$work/reset_sim" &
+reset_job=$!
+
+# Clock and selector loop reports on a database that is not there
+expect_fail clock_report "CLOCK REPORT FAIL" \
+  env CLOCK_DB="$work/absent.odb" openroad -no_init -exit scripts/clock_report.tcl &
+clock_job=$!
+expect_fail loop_report "SELECTOR LOOP FAIL" \
+  env LOOP_DB="$work/absent.odb" openroad -no_init -exit scripts/loop_report.tcl &
+loop_job=$!
 
 # Planted layout faults
 for fault in pins macro chain; do
   openroad -python -exit tests/cases/break_layout.py "$placed" "$fault" "$work/$fault.odb" \
     > "$work/break_$fault.log" 2>&1 || { echo "cannot plant $fault"; tail -n 5 "$work/break_$fault.log"; exit 1; }
 done
+openroad -python -exit tests/cases/break_layout.py "$floorplan" logic "$work/logic.odb" \
+  > "$work/break_logic.log" 2>&1 || { echo "cannot plant logic"; tail -n 5 "$work/break_logic.log"; exit 1; }
 expect_fail floorplan_pins "FAIL pins.order" \
   openroad -python -exit scripts/check_floorplan.py --floorplan "$floorplan" --placed "$work/pins.odb"
 expect_fail floorplan_macro "FAIL macros.orientation" \
   openroad -python -exit scripts/check_floorplan.py --floorplan "$floorplan" --placed "$work/macro.odb"
+expect_fail floorplan_utilization "FAIL floorplan.utilization" \
+  openroad -python -exit scripts/check_floorplan.py --floorplan "$work/logic.odb" --placed "$placed"
 expect_fail scan_chain "FAIL" \
   openroad -python -exit scripts/check_scan.py --db "$work/chain.odb"
-
-# Reset simulation with the read port's reset taken out
-mkdir -p "$work/bad_rtl"
-cp rtl/*.sv "$work/bad_rtl/"
-sed -i -f tests/cases/rd_port_no_reset.sed "$work/bad_rtl/pbuf_read_port.sv"
-expect_fail reset_sim "RESET X FAIL" bash scripts/reset_sim.sh --rtl "$work/bad_rtl" --out "$work/reset_sim"
-
-# Scan shift with chain 7 cut in the middle
-scan_netlist=${SCAN_NETLIST:-build/scan_shift/netlist.v}
-chains=$(dirname "$placed")/reports/scan_chains.txt
-if [ -f "$scan_netlist" ]; then
-  python3 tests/cases/break_scan_netlist.py "$scan_netlist" "$chains" cut 7 "$work/scan_cut.v" \
-    > "$work/break_scan.log" 2>&1 || { echo "cannot plant the cut chain"; tail -n 5 "$work/break_scan.log"; exit 1; }
-  expect_fail scan_shift "SCAN SHIFT FAIL" \
-    python3 scripts/scan_shift.py "$placed" --netlist "$work/scan_cut.v" --out "$work/scan_shift"
-else
-  echo "MISSED scan_shift: no netlist from a scan shift run at $scan_netlist"
-  missed=$((missed + 1))
-fi
-
-# Clock and selector loop reports on a database that is not there
-expect_fail clock_report "CLOCK REPORT FAIL" \
-  env CLOCK_DB="$work/absent.odb" openroad -no_init -exit scripts/clock_report.tcl
-expect_fail loop_report "SELECTOR LOOP FAIL" \
-  env LOOP_DB="$work/absent.odb" openroad -no_init -exit scripts/loop_report.tcl
 
 # Cell report on a netlist summary that is not one
 echo "not a stat" > "$work/stat.json"
@@ -87,5 +98,10 @@ done
 # Stage stamp with a missing input
 expect_fail stamp "missing input" python3 scripts/stamp.py "$work/stamp" "$work/absent.tcl"
 
+wait $scan_job $reset_job $clock_job $loop_job
+
+started=$(wc -l < "$cases")
+caught=$(grep -c '^caught' "$verdicts")
+missed=$((started - caught))
 echo "bad inputs: $caught passed, $missed failed"
 [ "$missed" -eq 0 ]

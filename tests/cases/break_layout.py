@@ -1,11 +1,13 @@
 # ===========================================================================
-# break_layout.py -- damaged copies of the placed database
+# break_layout.py -- damaged copies of a placed or floorplan database
 # ===========================================================================
-"""Write copies of a placed database with one planted fault each.
+"""Write copies of a placed or floorplan database with one planted fault each.
 
 pins: the first two signal pins of the south edge change places.
 macro: one cell macro turns to R90.
 chain: the SI pin of one flop of chain 5 is cut from its chain.
+logic: every fourth standard cell is removed, as if the RTL had shrunk
+inside the fixed outline.
 """
 import sys
 
@@ -42,6 +44,10 @@ elif kind == "chain":
     net = scan_in.getNet()
     first = next(iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI")
     first.disconnect()
+elif kind == "logic":
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    for inst in cells[::4]:
+        odb.dbInst.destroy(inst)
 else:
     sys.exit(f"break_layout.py: unknown fault {kind}")
 

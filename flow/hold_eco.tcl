@@ -1,0 +1,108 @@
+# ===========================================================================
+# hold_eco.tcl -- hold repair on the routed block
+# ===========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_design $build/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+set block   [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# Extraction
+# Each corner reads the extracted wires on its own, since one read for
+# both leaves the fast corner's hold a few ps off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_extracted.spef
+read_spef -corner ss $build/5_3_extracted.spef
+read_spef -corner ff $build/5_3_extracted.spef
+
+proc hold_paths { } {
+  return [find_timing_paths -path_delay min -corner ff -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 0.0]
+}
+
+puts "Routed, before the hold repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set before [llength [hold_paths]]
+puts "Hold: $before endpoints below zero at FF"
+
+# Repair by threshold swap
+# A buffer or gate of the low or super-low threshold on a short path is
+# swapped for its regular-threshold twin, which has the same footprint
+# and pins, so no wire moves. The detailed router could not route an
+# inserted buffer into the finished block (run hold_01). A swap is kept
+# only while the setup slack through the cell stays above 10 ps at SS.
+set swapped {}
+set kept_back 0
+for { set round 0 } { $round < 4 } { incr round } {
+  set paths [hold_paths]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  # The paths are read in full before any swap, since a swap invalidates
+  # the paths found before it.
+  set candidates {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set inst   [get_cells -of_objects [get_property $point pin]]
+      set name   [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      if { [dict exists $swapped $name] || [regexp {^(SDF|DFF|DHL|DLL|ICG|fake)} $master] } {
+        continue
+      }
+      if { [regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour] } {
+        dict set candidates $name [list $master [expr { $flavour eq "SL" ? "${stem}L" : "${stem}R" }]]
+      }
+    }
+  }
+
+  # A swapped cell's nets lose their extracted parasitics, so the wires
+  # are read again before the setup slack through each swap is judged.
+  dict for {name masters} $candidates {
+    replace_cell [get_cells $name] [lindex $masters 1]
+  }
+  read_spef -corner ss $build/5_3_extracted.spef
+  read_spef -corner ff $build/5_3_extracted.spef
+  set changed 0
+  set undone 0
+  dict for {name masters} $candidates {
+    lassign $masters master target
+    set inst [get_cells $name]
+    if { [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_max] < 10.0 } {
+      replace_cell $inst $master
+      incr undone
+      continue
+    }
+    dict set swapped $name "$master $target"
+    incr changed
+  }
+  if { $undone > 0 } {
+    read_spef -corner ss $build/5_3_extracted.spef
+    read_spef -corner ff $build/5_3_extracted.spef
+    incr kept_back $undone
+  }
+  puts "Hold: round $round swapped $changed cells"
+  if { $changed == 0 } {
+    break
+  }
+}
+
+set after [llength [hold_paths]]
+puts "Hold: [dict size $swapped] cells swapped to a slower threshold, $kept_back swaps undone for setup"
+dict for {name change} $swapped {
+  puts "Hold: swapped $name $change"
+}
+puts "Routed, after the hold repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "Hold: $after endpoints below zero at FF"
+
+write_db $build/5_3_hold.odb

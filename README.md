@@ -20,7 +20,11 @@ fresh clone and its whole sign-off run ([route_02](runs/route_02.rst)),
 with the supply sources of commit 9472c7a for the drop. Later commits
 change the temporary name of the GDS write, the supply sources, the cell
 report's treatment of fillers, documents and records, none of which
-moves the layout. Slack is from
+moves the layout. The outline, now fixed, equals that of this build.
+The placement of the port registers under their pins
+([place_03](runs/place_03.rst)) moves the layout and has been taken
+through placement only, so the routed figures below are from before it.
+Slack is from
 sign-off's extracted parasitics. Paths that touch a macro rest on the
 macros' typical-only views and are estimates.
 
@@ -32,7 +36,7 @@ macros' typical-only views and are estimates.
 | Throughput, sustained workload | >= 0.95 cells per cycle | 0.998 (lower of both crossbar delay parities) | bench `test=workload` |
 | Read latency from the pick | <= 5 cycles | 4 | bench `test=latency` |
 | One active class per port | >= 0.834 cells per cycle (400 Gb/s) | 0.847 (random arrival ports; one ordered pattern gives 0.831 in the model) | bench `test=one_class`, [design review](doc/design_review.rst) 18 |
-| Cells | about 49,000 as placed | 52,791 synthesized, 61,026 routed (without taps and fillers) | [synth_flops](runs/synth_flops.rst), [route_02](runs/route_02.rst) |
+| Cells | about 54,000 as placed (planned at 49,000, corrected at RTL freeze) | 52,791 synthesized, 54,174 placed without taps, 61,026 routed (without taps and fillers) | [synth_flops](runs/synth_flops.rst), [place_03](runs/place_03.rst), [route_02](runs/route_02.rst) |
 | SLVT share | <= 32% of cells | 5.7% routed | `scripts/cell_report.py` on the routed netlist |
 | Outline and utilization | near 1.2:1, 53% at the start of placement | 272.97 x 228.96 um core (1.192), 53.0% | `make check-floorplan` (21 of 21) |
 | Pins | all on the south edge, crossbar order | pass | `make check-floorplan` |
@@ -40,7 +44,7 @@ macros' typical-only views and are estimates.
 | Scan | 16 chains, one clock each, full scan | 15 on core_clk (572 to 573), 1 on reg_clk (341); shift simulation passes on the routed netlist | `scripts/scan_shift.py` |
 | Clock trees | macros and flops at one insertion delay, reg_clk balanced | core_clk flops 333.7 ps mean, macros 345.9 ps mean, reg_clk 363.6 ps at SS | `scripts/clock_report.tcl`, pending |
 | Clock pin slew | <= 60 ps at TT (sign-off) | 91.0 ps at 2 of 8,925 pins | sign-off `clocks`, pending |
-| Static IR drop | <= 3% per rail | VDD 2.08%, VSS 1.99% (`ir` passes 2 of 2 with the sources of 9472c7a) | sign-off `ir` |
+| Static IR drop | <= 3% per rail | VDD 2.08%, VSS 1.99% (`ir` passes 2 of 2 with sources written from the build's floorplan) | sign-off `ir` |
 | Power | recorded | 178.0 mW, of which 112 mW are the macro estimates | sign-off `power`, sustained workload |
 | DRC, LVS | clean | pass, pass | sign-off `drc`, `lvs` |
 | Four-state reset | no control output unknown after reset | pass, 443 cycles | `scripts/reset_sim.sh` |
@@ -87,15 +91,21 @@ Open:
   0.834 cells per cycle (0.831 in the model); a successor prefetch is
   not built.
 - The first sign-off run of this build stopped its drop check on a
-  supply source that the new outline had moved off its strap; the drop
-  was judged again with the sources written from this floorplan.
-- The outer byte lanes' registers sit away from their pins, as the
-  picture shows.
+  supply source that the new outline had moved off its strap. The
+  sources are now written into the build from its own floorplan, and
+  the drop of this build passes with them.
+- The picture shows the outer byte lanes' registers away from their
+  pins. They are now placed under their pins
+  ([place_03](runs/place_03.rst)), which has not yet been routed.
 - A first cell dropped for lack of space leaves its packet open, so the
   rest of such a packet leaves without its first cell. This happens only
   when the crossbar sends without a credit, and is kept as the interface
   states.
-- CI takes 27 minutes, over the 20 aimed at.
+- CI took 1,443 s on eight placement threads, over the 1,200 s aimed at.
+  The checks of the placed design now run side by side (168 s against
+  about 390 s) and placement takes 11 threads, which has not yet been
+  timed. One run with placement on four threads took 1,424 s
+  ([ci_01](runs/ci_01.rst)).
 
 
 ## RTL freeze
@@ -116,7 +126,8 @@ Python 3, and rumur for `make model`. The ASAP7 platform is read from
 | `make bench` | `signoff run signoff/pbuf.toml --only lock,design,bench` |
 | `make trace` | Trace compare of the RTL with the reference model |
 | `make model` | Both Murphi models (outside CI, about three minutes) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `droute`, `gds` | Flow stages into build/pbuf/ |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `droute`, `hold`, `gds` | Flow stages into build/pbuf/ |
+| `make sources` | Sign-off supply sources from the floorplan database, into build/pbuf/ |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make signoff` | Rebuilds the block to GDS, runs the whole `signoff run` and the own checks |
 | `make own-checks` | Four-state reset simulation, scan shift, cell and SLVT report, clock report, floorplan check |
@@ -136,7 +147,7 @@ the sign-off run times the whole layout.
 | model/ | reference model and Murphi models |
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/ | synthesis, floorplan, pins, power grid, scan, placement, clock tree, routing and GDS scripts |
-| signoff/ | sign-off configuration, supply sources, locked limits and pending misses |
+| signoff/ | sign-off configuration, locked limits and pending misses |
 | scripts/ | own checks and build utilities |
 | tests/ | inputs written for the project's own checks |
 | doc/ | specification, interface, review, model checking |
