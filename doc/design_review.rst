@@ -191,14 +191,19 @@ the outcome.
      - With one active class per port, the tile falls below 400 Gb/s
        (0.833 cells per cycle), since a picked queue waits until P+3 and a
        slot then has about two candidates.
-     - serious, open
-     - Not fixed. With random arrival ports the bench measures 0.847 and
-       the model 0.851 over 100,000 cycles, but arrivals in port order
-       (port = cycle mod 4) at a crossbar delay of 3 give 0.831 in the
-       model. The one-class run now fails below 0.834. A successor
-       prefetch that makes a queue eligible in P+2 is not built.
+     - serious, open on the bench
+     - A successor prefetch in the queue table makes a picked queue
+       eligible again in P+2 (specification 4.4). It is built in the
+       reference model and the pipeline model, not yet in the RTL. Over
+       100,000 cycles (``scripts/model_throughput.py``, seed 1) the model
+       gives 0.872 and 0.874 with random arrival ports at crossbar delays
+       of 2 and 3, and 0.999 with arrivals in port order at a delay of 3,
+       where it gave 0.851 (random ports) and 0.831 (port order, delay 3)
+       without the prefetch. These are the model's figures. The bench has
+       no run of the prefetch, and its figure is still to be entered.
      - ``test=one_class`` (20 batches of 1,000 cycles at each crossbar
-       delay), goal ``bench_one_class_cells_per_cycle``
+       delay), goal ``bench_one_class_cells_per_cycle``,
+       ``scripts/model_throughput.py``
    * - 19
      - A continuation cell that reaches a queue with no open packet, after a
        core reset or after a first cell dropped for space, has no outcome.
@@ -220,3 +225,102 @@ the outcome.
        out of reset. The interface now gives the cycles and the rule that a
        neighbour treats every cycle with the pin low as reset.
      - ``reset_width.case``, ``test=core_reset``, ``test=reg_reset``
+
+3 Third review
+==============
+
+A third review worked concrete cases through the successor prefetch as
+the specification (sections 2, 4.3, 4.4, 5 and 6) and the interface
+(sections 5.1, 5.2, 5.5 and 8) describe it, from those documents and the
+requirements only. The cases were worked by hand, and no RTL, model or
+bench was read or run for them. Each finding was then checked against
+the reference model, and the model cases named below were run with
+``make model-cases``. The following table gives each failing case, the
+verdict (a fault of the design, a fault of the wording, or a misreading),
+the fix and the coverage. The bench has no test of the prefetch yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Verdict
+     - Fix
+     - Covered by
+   * - 21
+     - A queue's only cell is picked in P while its next cell is in A1.
+       Read literally, R1 moved no head for c = 1, so the picked cell was
+       sent twice and the arrival lost. Read as a move from the
+       successor, a continuation cell stored behind an end flag (its
+       packet's first cell dropped for space) left with ``rd_sop`` 1.
+     - wording
+     - The model already makes the arrival the head at the end of R1 with
+       its own start flag. Specification 4.3, 4.4 and 6 now give the
+       mechanism: the arrival's id and start flag are registered for one
+       cycle, and the pick's head pending bit loads them into ``head``
+       and ``head_sop`` in R1.
+     - ``prefetch_emptied_arrival.case`` (single-cell packets, and the
+       open packet behind an end flag), ``emptied_queue.case``, planted
+       fault ``model_head_successor_sop.sed`` in ``tests/bad_inputs.sh``.
+       The bench does not cover it yet.
+   * - 22
+     - Interface 5.5 was read as lowering the 0.95 of the requirement to
+       0.834, and the one-class figure of 0.872 as a miss of 0.95.
+     - misreading
+     - None to the design. The 0.95 applies to the sustained workload
+       with every queue backlogged, which the bench measures at 0.998
+       (``test=workload``, design without the prefetch). The 0.834 is the
+       one-class bar, a property of the ping-pong structure (finding 13).
+       Interface 5.5 now gives both workloads and both bars in one table.
+     - ``test=workload``, ``test=one_class``,
+       ``scripts/model_throughput.py``. The bench does not cover the
+       prefetch yet.
+   * - 23
+     - A core reset whose first cycle is R2 of a pick with c >= 2. The
+       specification said that the refill is never written, but R2 can
+       still write it on that edge.
+     - wording
+     - Specification 4.4 and 6 now say that such a refill can be written
+       and has no effect, because the count clears on the same edge, and
+       that the free map's reset wins over the release of that R2.
+     - ``prefetch_reset.case`` (resets starting in R1 and in R2). The
+       bench does not cover it yet.
+   * - 24
+     - The hazard row "head being refilled" and the count column of the
+       arrival table suggested a bypass while a refill is in flight, which
+       never happens.
+     - wording
+     - The hazard row now names a count of one at the start of A1. The
+       arrival table gives the count at the start of A1 and states that
+       only an arrival in P or before, with a count of two at the start
+       of P+1, is refilled.
+     - ``prefetch_bypass.case`` (arrivals 0 to 3 cycles after the pick),
+       the model's check that a refill and a bypass never meet. The bench
+       does not cover it yet.
+   * - 25
+     - Ready bits "computed at the end of every other cycle" can be read
+       as alternate cycles.
+     - wording
+     - Now "every cycle except the pick cycle" (specification 4.3).
+     - ``selector.case``, ``prefetch_lengths.case`` (picks again in P+2).
+       The bench does not cover it yet.
+   * - 26
+     - The three-cell table shows ``successor`` B at P+2, so a queue of two
+       cells is not the same from P+2 on, as the text said.
+     - wording
+     - The text now says that a queue of two cells gives the same work
+       from P+2 and the same registers from P+3, since its successor
+       already names its second cell at P+2.
+     - ``prefetch_lengths.case`` (queues of three, two and one cells). The
+       bench does not cover it yet.
+   * - 27
+     - The port-order figure at a crossbar delay of 2 comes from a run
+       whose queues run empty, so it is not the backlogged workload of
+       the bar.
+     - wording
+     - The throughput table of specification 4.4 marks that run as
+       arrival-limited and gives its empty queue-cycles (46,538 of
+       400,000). The other three runs with the prefetch have none.
+     - ``scripts/model_throughput.py``, which prints the empty
+       queue-cycles of each run

@@ -230,18 +230,21 @@ overflow store in any cycle.
 A queue is eligible in cycle P when all of the following hold.
 
 1. It holds a cell at the start of P.
-2. It was not picked in cycle P-1 or P-2.
-3. Its head is in the half read in P+1 (the half whose phase in P is its
+2. Its head is in the half read in P+1 (the half whose phase in P is its
    write phase), or it is in the overflow store and the overflow store is
    free in P+1. The overflow store is not free in P+1 when a valid cell is
    in A1 in cycle P and the registered free count of the turn half is zero
    at the start of P, whatever that cell's outcome. This is the count by
    which that cell's destination is chosen (4.2.2), and only a cell in A1
    in P can write the overflow store in P+1 (4.3).
-4. Its port differs from the port picked in cycle P-1, if there was a pick
+3. Its port differs from the port picked in cycle P-1, if there was a pick
    in P-1. A cycle without a pick excludes no port in the next one.
-5. Its port's egress credit count at the start of P plus the registered
+4. Its port's egress credit count at the start of P plus the registered
    ``eg_credit`` bit of that port is not zero (section 5.3).
+
+A queue picked in P-1 is excluded by rule 3, and a queue picked in P-2
+is eligible again when its next cell meets rules 2 and 4, so one queue
+can be picked in every other cycle.
 
 Of the eligible queues, the highest class wins, and class ``CLASSES-1`` is
 the highest. Between ports in that class a round-robin pointer decides:
@@ -288,6 +291,29 @@ data is written: A2 if the phase in A2 is the write phase of its half, else
 A3. The phase in the first cycle after the internal core reset ends is 0.
 The read latency is the cycle of ``rd_valid`` minus the pick cycle, and is
 ``RD_LATENCY`` for every cell.
+
+5.5 Throughput
+--------------
+
+The throughput is specified for the two workloads in the following table.
+Both return egress credits after a fixed delay, and each bar must hold at
+crossbar credit-to-cell delays of 2 and 3 cycles.
+
+==========================  ===========================================  ==========
+Workload                    Traffic                                      Cells per
+                                                                         cycle
+==========================  ===========================================  ==========
+Sustained                   every queue of every port backlogged         >= 0.95
+One active class per port   one backlogged queue per port, single-cell   >= 0.834
+                            packets, arrival ports drawn at random
+==========================  ===========================================  ==========
+
+The sustained workload is the requirement's, and its bar of 0.95 applies
+in full. The one-class bar is a separate property of the ping-pong
+structure and does not replace it. Every read slot is tied to one half,
+and with a single active queue per port a slot finds no head in its half
+more often, so the one-class bar is set at the line rate of four 100GbE
+ports, 781.25 Mcell/s at 937.5 MHz.
 
 6 Registers
 ===========
@@ -435,17 +461,19 @@ following table.
 Case                                                        Outcome
 ==========================================================  ====================================================
 A cell goes to the overflow store in the cycle that a       The write wins. Overflow heads are not eligible for
-read of it would use                                        that read slot (5.1, rule 3).
+read of it would use                                        that read slot (5.1, rule 2).
 A cell reaches a queue that is empty after the pick of      The cell becomes the head. The cell picked last
 its A1 cycle                                                keeps the end flag it had at its pick.
 A pick empties its queue and a cell reaches that queue      The new cell is the next one sent, and no cell is
 one or two cycles later                                     lost or sent twice.
+A pick leaves one cell in its queue, and a cell reaches     The new cell follows the one left, and both leave
+that queue 0 to 3 cycles later                              in order. The cell left may be picked from P+2.
 Two cells of one queue, or of two queues, share a link      Both links hold, and each queue sends its cells in
 word, and one is read while the other is written            order.
 A freed cell is given out again                             Never before its read: it is free from P+3.
 A cell picked from a full half is free from P+3, and a      The cell is stored in that half, and an overflow
 cell bound for that half is in A1 in P+3                    head may be picked in P+3, because the count is
-                                                            not zero (5.1, rule 3).
+                                                            not zero (5.1, rule 2).
 A cell is sent without a credit and finds no space          It is dropped and counted in ``ERR_SPACE``; no
                                                             stored cell changes.
 An egress credit is returned in the cycle a pick uses one   Both count, and the returned credit enables picks

@@ -70,10 +70,10 @@ have passed.
 The pipeline model holds every table and stage of specification sections
 4.1 to 4.4: the input register (A1), the A2 and hold registers, the turn
 and phase bits, the three free maps with bitmap, registered count and
-registered first-free index, the queue table with head, tail, count and
-two bits of pick history, the last port and round-robin pointer, the link
-entries and cell data of every cell, the read stages R1 and R2, and the
-egress credit counters with their registered pulses. Its rule is one core
+registered first-free index, the queue table with head, successor, tail,
+count and one bit of pick history, the last port and round-robin pointer,
+the link entries and cell data of every cell, the read stages R1 and R2,
+and the egress credit counters with their registered pulses. Its rule is one core
 cycle, chosen by the environment's inputs of that cycle: no cell or a cell
 of either queue, and an egress pulse for each port.
 
@@ -81,10 +81,15 @@ The following timing is taken from the specification without change. A
 cell is allocated in A1 from the registered count and index, written in A2
 or, outside its half's write phase, in A3 from the hold register. The pick
 reads registered state only, with the eligibility rules of the interface
-document, section 5.1. The link entry of the picked cell is read in R1
-with the bits outside a write mask of the same edge returned as stored,
-and written to the head in R2 unless the pick emptied its queue. The
-bitmap bit is set at the end of R1 and the count raised at the end of R2.
+document, section 5.1, so a queue picked in P can be picked again in P+2.
+R1 of a pick that left cells moves the successor into the head, and reads
+the link entry of the new head when the count is at least two, with the
+bits outside a write mask of the same edge returned as stored. R2 writes
+that entry into the successor. An arrival to a queue that holds one cell,
+and is not picked in that cycle, writes its cell into the successor on
+the A1 edge. The successor is left undefined wherever the specification
+calls it unused, so a use of it fails. The bitmap bit is set at the end
+of R1 and the count raised at the end of R2.
 The write credit follows the owed-against-space rule of interface section
 4.1, and the crossbar may use a credit in the cycle it is returned or
 later.
@@ -105,12 +110,18 @@ Ownership    A cell is free, in one queue or in flight. The bitmap holds
              its queue.
 Data         The cell read in R1 holds the data written for the picked
              queue, and was written before it was read.
-Order        Each list, walked from the head that R2 will leave, holds its
-             queue's cells in arrival order and ends at the tail. The cell
-             read is its queue's oldest unread cell.
+Order        Each list, walked from the head (the successor in R1 of a pick
+             that left cells), holds its queue's cells in arrival order and
+             ends at the tail. The cell read is its queue's oldest unread
+             cell.
+Successor    Outside R1 and R2 of a pick that left cells, a queue of two
+             cells or more has the entry of its head as its successor. The
+             head move never finds the successor empty, a refill never
+             reads an entry that was not written, and a refill and a bypass
+             never write one queue's successor in one cycle.
 Deadlock     Message model: from every state, all cells can become free
              again (a liveness property). Pipeline model: a queue that holds
-             a cell and a credit waits at most 4 cycles for its pick.
+             a cell and a credit waits at most 3 cycles for its pick.
 Resources    A half is written only in its write phase, no store takes two
              writes or a read and a write in one cycle, and no link entry is
              read and written on one edge.
@@ -126,8 +137,12 @@ back for an arrival, arrivals 0, 1, 2 and 3 cycles after the pick of a
 queue's only cell, a link read beside a masked write to the other entry of
 its word, a freed cell given out again at P+3, two overflow allocations in
 consecutive cycles, a cell in the hold stage, and an egress pulse counted
-in the cycle of a pick of its port. The longest wait of 4 cycles is itself
-a cover, so the bound is reached.
+in the cycle of a pick of its port. The successor prefetch adds five
+covers: an arrival linked in the cycle of its queue's pick and refilled in
+R2, an arrival bypassed while the head moves in R1, an arrival bypassed in
+R2, a pick of the other queue in R1 of a refill, and a pick of the same
+queue in R2 of its refill. The longest wait of 3 cycles is itself a cover,
+so the bound is reached.
 
 5 Results
 =========
@@ -141,7 +156,7 @@ time is the range seen over repeated runs on the shared 15-core machine.
 Model           States      Rules fired  Time (s)     State bits
 ==============  ==========  ===========  ===========  ==========
 pbuf_message    2,774,402   12,776,156   66 to 83     166
-pbuf_pipeline   4,793,606   17,101,464   88 to 108    258
+pbuf_pipeline   4,728,838   17,622,048   111 to 115   266
 ==============  ==========  ===========  ===========  ==========
 
 Both models pass with the rules of the specification as written.
@@ -166,14 +181,29 @@ shown by a run of a changed model.
   the picked cell's entry lands on the edge of its R1 read ("entry read and
   written on one edge"). The same delay passes (4,793,606 states) when that
   arrival writes no link. The link write therefore stays on the A1 edge
-  while the specification keeps the same-cycle write.
+  while the specification keeps the same-cycle write. With the successor
+  prefetch the picked cell's entry is never read, but the refill in R1 =
+  P+1 reads an entry requested in A1 = P, so a link write one cycle after
+  A1 still needs a forward.
 - The overflow read slot is withheld on the input register and the turn
   half's count alone. A cell in the hold stage is always bound for a half,
   so it never needs to be part of that rule.
 - With one queue per port, the longest wait of a queue that holds a cell
-  and a credit is 4 cycles. In the worst case the queue is still blocked by
-  its own pick history, then loses the round robin to the other port for a
-  head in the same half, and each time waits for a read slot of its half.
+  and a credit is 3 cycles with the successor prefetch, and was 4 cycles
+  without it, when a picked queue waited until P+3. In the worst case the
+  queue is blocked in P+1 by its port, then loses the round robin to the
+  other port for a head in the same half, and waits for a read slot of its
+  half. With the bound at 4, the run fails only because the cover of the
+  longest wait is never reached.
+- The successor bypass needs no term of the same cycle's pick. The model
+  writes the successor only when the queue is not picked in A1, and a run
+  with the bypass also on a pick that empties the queue, as the RTL may
+  build it, passes with 5,423,462 states, because the next arrival is bypassed
+  again before the successor is used.
+- The overflow link flops are written one cycle after A1, and the link
+  store forwards a pending entry to an R1 read of the same entry. The
+  model writes every link entry on the A1 edge, which is what the forward
+  makes visible to R1.
 - The egress pipeline of the models returns a credit only after the pick
   that used it, in any later cycle. The real egress pipeline returns it no
   earlier than P+4, so the models cover more credit timings than the block
@@ -216,6 +246,23 @@ pipeline cycles counted from the reset state.
      - Cycle 9: an arrival finds its turn half full and goes to the
        overflow store while the overflow head of the other queue is
        picked. Cycle 10: A2 writes cell 5 while R1 reads cell 4.
+   * - Successor bypass (pipeline)
+     - successor invariant, cycle 4
+     - Cycle 3: queue 0 takes cell 0 as its head. Cycle 4: cell 2 arrives
+       and its link is written, but the successor stays empty with two
+       cells in the queue.
+   * - Refill from the new head's entry (pipeline, R1 reads the picked
+       cell's entry instead)
+     - successor invariant, cycle 8
+     - Cycle 5: queue 1 takes cell 1 behind cell 2, bypassed. Cycle 6:
+       cell 2 is picked while cell 3 arrives. Cycle 7: the head takes cell
+       1, and R1 reads the entry of cell 2. Cycle 8: R2 writes cell 1, the
+       head itself, into the successor instead of cell 3.
+   * - Refill only with two cells at R1 (pipeline, refill with one)
+     - refill reads an entry never written, cycle 6
+     - Cycles 3 and 4: queue 0 takes cells 0 and 2. Cycle 5: cell 0 is
+       picked. Cycle 6: R1 reads the entry of cell 2, the only cell left,
+       which no arrival has written.
 
 7 Bench cases
 =============
@@ -239,10 +286,22 @@ Freed cell given out at P+3                    A full half whose cell is picked,
                                                that half 3 cycles after the pick
 Egress pulse in the pick cycle                 A port at zero credits, a pulse that makes it
                                                eligible in the cycle of its pick
+Arrival to the head being refilled             A queue of two cells whose head is picked, an
+                                               arrival to it 0, 1, 2 and 3 cycles after the
+                                               pick, in a half and in the overflow store
+Pick in each cycle of a refill                 A pick of another port in R1 and of the same
+                                               queue in R2 of a refill
 =============================================  ==============================================
 
 8 What the models leave out
 ===========================
+
+The message model checks the link list with the head written from the
+link entry of the picked cell in R2, and was not extended to the
+successor prefetch. The prefetch is checked by the pipeline model alone.
+The pipeline model makes an arrival to a queue emptied by the pick of its
+own A1 cycle the head on the A1 edge, one edge before the queue table
+does, which changes no pick because the queue is excluded in P+1.
 
 The models leave out packet flags and packet state (start and end flags,
 admission against thresholds, dropped and refused cells), classes and

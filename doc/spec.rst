@@ -55,8 +55,8 @@ Module                     Contents
 ``pbuf_write_port``        input register, admission, destination, allocation,
                            link request, A2 and hold registers, credit return
 ``pbuf_free_map``          bitmap, free count and free index of one store
-``pbuf_queue_table``       per-queue head, tail, count, head location, head
-                           start flag, tail end flag, packet state
+``pbuf_queue_table``       per-queue head, successor, tail, count, ready
+                           bits, start and end flags, packet state
 ``pbuf_pair_selector``     eligibility and pick, round-robin pointer, last port
 ``pbuf_link_store``        two link macros and the overflow store's link flops
 ``pbuf_cell_store``        ten cell macros, bank decode and write data select
@@ -143,60 +143,211 @@ signal selecting between them.
 4.3 Queue table and pair selector
 ---------------------------------
 
-The queue table holds, for each queue, the head and tail ids, the count,
-the head's store (half 0, half 1 or overflow), the head's start flag, the
-tail's end flag, two bits of pick history, and the packet state. The
-selector reads registered state only: counts, head stores, pick history,
-the last picked port, the round-robin pointer, the phase, the turn bit, the
-input register's valid bit, the free counts, and the egress credits with
-their registered pulses. Eligibility is computed per queue, the highest
+The queue table holds the state of each queue in flops, as given in the
+following table.
+
+=================  ====  ======================================================
+Field              Bits  Contents
+=================  ====  ======================================================
+``count``          11    cells held, less those already picked
+``head``           11    id of the oldest cell
+``head_sop``       1     start flag of the head
+``successor``      11    id of the cell after the head
+``successor_sop``  1     start flag of that cell, which is the head's end flag
+``tail``           11    id of the newest cell
+``tail_eop``       1     end flag of the tail
+``open``           1     a packet is open
+``dropping``       1     the open packet is refused
+ready bits         2     head ready in the next read half, head in overflow
+pick history       1     picked in the last cycle (R1 of its pick)
+head pending       1     the arrival of the pick cycle becomes the head in R1
+=================  ====  ======================================================
+
+``head`` and ``successor`` take no reset. No flag marks the successor as
+valid, because the count and the pick pipeline decide every use of it
+(4.4).
+
+The selector reads registered state only: counts, ready bits, the last
+picked port, the round-robin pointer, the phase, the turn bit, the input
+register's valid bit, the free counts, and the egress credits with their
+registered pulses. Eligibility is computed per queue, the highest
 eligible class is found, and the round-robin choice among at most three
-ports is made within it. The pick updates the count, pick history, last
-port, pointer and egress credit in the same cycle.
+ports is made within it. The ECO adds a key bit below the class (overflow
+head over half head) inside the same structure, one level deeper.
+
+The pick in cycle P changes the picked queue's count, ready bits, pick
+history and head pending bit, the last port, the pointer and the egress
+credit. It does not change the head or the successor, which move at the
+end of R1, so the pick drives no head or successor multiplexer. A queue's
+ready bits are cleared for P+1 by its pick, and are computed at the end
+of every cycle except the pick cycle, from the head that the queue holds
+in the next cycle. A queue picked in P can therefore be picked again in
+P+2, when its new head is in the half read in P+3 or in the overflow
+store. The port rule excludes it in P+1.
 
 An arrival in A1 whose queue is empty after that cycle's pick becomes the
-head directly, and its head store and start flag are set from the
-arrival. An arrival to a queue that is empty at the start of A1 writes no
-link. One whose queue is emptied by the pick of its own A1 cycle still
-writes the entry of the old tail, which is the picked cell. That entry is
-read in R1 but not used, and is written again before the cell can be read
-with a successor, so the link write does not wait for the pick. When a
-pick leaves its queue empty, the fact travels with the pick to R2, where
-it suppresses the head update.
+head, with its own start flag. If the queue was empty at the start of A1,
+``head`` and ``head_sop`` are written from the arrival at the end of A1,
+and no link is written.
 
-The ECO adds a key bit below the class (overflow head over half head)
-inside the same structure, one level deeper.
+If the pick of its own A1 cycle took the queue's only cell, ``head`` must
+still name the picked cell for the cell read in R1, so the arrival becomes
+the head one cycle later. The queue table registers the id and start flag
+of every stored arrival for one cycle, the cell that the A2 register then
+holds, and the pick sets the queue's head pending bit when an arrival to
+that queue is stored in the pick cycle. At the end of R1 a queue whose
+head pending bit is set takes the registered id into ``head`` and the
+registered start flag into ``head_sop``. That start flag is the arrival's
+own, never ``successor_sop``, which the same arrival's bypass has written
+from its link entry (4.4). The arrival also writes the
+entry of the old tail, the picked cell. That entry is never read, because
+the picked cell is never a head again before it is freed and linked anew.
 
-A picked queue is not eligible again until P+3, because its next head is
-written in R2. With one active class per port, a slot therefore has two
-candidate queues in most cycles, and each has its head in the read half
-about half the time. The one-class run of the bench, with random arrival
-ports and single-cell packets, must still reach 0.834 cells per cycle,
-the 781.25 Mcell/s of four 100GbE ports. Arrival orders that keep the
-heads of the two candidates in the same half can fall below it, as
-finding 18 of the design review shows at 0.831. A successor prefetch in
-the queue table would make a queue eligible in P+2, and is not built.
+4.4 Read pipeline and successor prefetch
+----------------------------------------
 
-4.4 Read pipeline
------------------
+The stages of a pick in cycle P are given in the following table, for a
+queue that holds ``c`` cells at the start of P.
 
-The stages of a pick in cycle P are given in the following table.
+======  =====  ================================================================
+Stage   Cycle  Work
+======  =====  ================================================================
+pick    P      eligibility and pick, count, credit and pointer update
+R1      P+1    cell read of the head; picked cell's flags taken; for c >= 2
+               ``head`` takes ``successor`` and ``head_sop`` takes
+               ``successor_sop``, and the link entry of the new head is read
+               if ``count`` at the start of P+1 is at least two; for c = 1
+               with the head pending bit set, ``head`` and ``head_sop`` take
+               the registered arrival's id and own start flag (4.3)
+R2      P+2    three-way read multiplexer registered; the link entry read in
+               R1, if any, written into ``successor`` and ``successor_sop``;
+               the cell released to its free map
+R3      P+3    output register loaded
+port    P+4    ``rd_valid`` and the cell at the pins
+======  =====  ================================================================
 
-======  =========  =============================================================
-Stage   Cycle      Work
-======  =========  =============================================================
-pick    P          eligibility, pick, queue and credit update, id registered
-R1      P+1        cell macro read and link entry read (macro or flops)
-R2      P+2        three-way read multiplexer registered; head and start flag
-                   updated from the link entry unless the pick emptied the
-                   queue; the cell released to its free map
-R3      P+3        output register loaded
-port    P+4        ``rd_valid`` and the cell at the pins
-======  =========  =============================================================
+The picked cell's start flag is ``head_sop`` in R1. Its end flag is
+``successor_sop`` in R1 when c >= 2. When c = 1 it is ``tail_eop`` as it
+stood at the start of P, so that a first cell arriving in P does not
+change it.
 
-The cell's end flag comes from the link entry in R2 when the queue held
-more than one cell at the pick, and from the queue table's tail end flag,
-taken at the pick, otherwise.
+The link entry read in R1 is that of the new head, and it names the new
+head's successor. It is read only when the count at the start of P+1 is
+at least two, which means that the entry was requested by an arrival in
+A1 at P or earlier. A half's entry is then in its macro before the read
+edge. An overflow entry requested in A1 = P is written into its flop at
+the end of P+1, the edge on which R1 reads it, so the link store forwards
+that pending entry to R2.
+
+The successor is written in exactly two ways, which never meet in one
+cycle.
+
+1. Refill. R2 of a pick with c >= 2 whose R1 read a link entry writes the
+   entry into ``successor`` and ``successor_sop``.
+2. Bypass. A stored arrival whose queue has ``count`` = 1 at the start of
+   its A1 cycle writes its own id into ``successor`` and its link entry's
+   end flag (``tail_eop`` or its own start flag) into ``successor_sop`` at
+   the end of A1, while it writes the same entry to the link store. The
+   queue's one cell is then both the tail whose entry is written and the
+   head, or the new head in R1 of its predecessor's pick, whose successor
+   is empty. If the same cycle's pick takes that one cell, the arrival
+   becomes the head in R1 from the registered arrival, with its own start
+   flag (4.3). The successor written is then never used, because the
+   queue holds one cell after R1 and its next arrival is bypassed again.
+
+A refill needs the count to be at least two at the start of R1, and a
+bypass needs it to be one at the start of A1. The queue cannot be picked
+in R1, so its count cannot fall from R1 to R2, and the two never meet.
+
+The successor is valid, meaning that it names the second cell of the
+queue, at the start of every cycle in which the count is at least two,
+except in R1 and R2 of a pick with c >= 2. In R1 it names the first cell,
+which the head takes at the end of R1. In R2 it still names the head
+until the refill's edge. A queue picked in R2 of its previous pick uses
+the successor in its own R1, after that edge.
+
+The cell that follows the new head S of a pick in P with c >= 2 is
+linked as given in the following table, by the cycle of its A1. Only the
+first row has a refill, because a refill needs a count of at least two at
+the start of P+1. While a refill is in flight, an arrival links to the
+tail, which is then not the head, and no arrival is bypassed.
+
+============  ====================  ============================================
+Arrival A1    Count at start of A1  Outcome
+============  ====================  ============================================
+P or before   2                     entry in the link store before the R1 read
+                                    (forwarded for an overflow entry in A1 =
+                                    P); the count at the start of P+1 is 2, so
+                                    R1 reads it and R2 refills the successor
+P+1           1                     bypassed at the end of P+1, while ``head``
+                                    takes S on the same edge, no link read
+P+2           1                     bypassed at the end of P+2; if S is picked
+                                    in P+2, the arrival becomes the head in R1
+                                    (P+3) from the registered arrival (4.3)
+P+3 or later  1                     bypassed, as for any head with an empty
+                                    successor
+============  ====================  ============================================
+
+The following table gives a queue of three cells A, B and C in one half,
+picked back to back, with no arrivals. A queue of two cells gives the
+same work from P+2 on and the same registers from P+3 on, because its
+successor already names its second cell at P+2. A queue of one cell is
+the same from P+4 on.
+
+======  =====  ====  =========  ============================================
+Cycle   count  head  successor  Work
+======  =====  ====  =========  ============================================
+P       3      A     B          A picked
+P+1     2      A     B          R1: A read, end flag from ``successor_sop``;
+                                head takes B; entry of B read
+P+2     2      B     B          R2: successor takes C; B picked
+P+3     1      B     C          R1: B read, end flag from ``successor_sop``;
+                                head takes C; count is 1, no link read
+P+4     1      C     C          R2: no refill; C picked with c = 1
+P+5     0      C     C          R1: C read, end flag from ``tail_eop``
+======  =====  ====  =========  ============================================
+
+Overflow heads take part like half heads. A successor in the overflow
+store that the head takes in R1 is ready for P+2, subject to the overflow
+rule of section 6. Its own entry is read from the overflow link flops,
+with the forwarding above.
+
+The core reset clears the counts, the ready bits, the pick history, the
+head pending bits and the valid bits of R1 to R3. A pick whose R1 falls in
+a cycle of the internal reset therefore has no refill and no release. A
+refill whose R2 falls in the first cycle of the internal reset can still
+be written into ``successor``. It has no effect, because the count clears
+on the same edge. The release of that R2 meets the reset of the free map,
+and the reset takes priority. ``head`` and ``successor`` keep their
+contents, which have no meaning while the count is zero. After the reset
+the first stored cell of a queue becomes its head and the second is
+bypassed into the successor, so a stale successor is never used.
+
+With one active class per port and single-cell packets, the reference
+model gives the throughput in the following table over 100,000 cycles,
+measured with ``scripts/model_throughput.py`` (buffer filled before the
+window, egress credits returned after 10 cycles, seed 1). This is the
+one-class workload of section 5.5 of *Efate-PBUF interface*, with its bar
+of 0.834. The sustained workload with every queue backlogged, which
+carries the bar of 0.95, is a different run. The same runs without the
+prefetch, where a picked queue waited until P+3, are given for
+comparison. Seeds 2 and 3 give random-port figures down to 0.871.
+
+=========================================  ==============  =============  =======
+Arrival ports                              Crossbar delay  With prefetch  Without
+=========================================  ==============  =============  =======
+random                                     2               0.872          0.853
+random                                     3               0.874          0.853
+port order (cycle mod 4), arrival-limited  2               0.999          0.866
+port order (cycle mod 4)                   3               0.999          0.838
+=========================================  ==============  =============  =======
+
+The run with port-order arrivals, the prefetch and a crossbar delay of 2
+is arrival-limited. Its active queues were empty in 46,538 of the 400,000
+queue-cycles of the window, so it does not keep every queue backlogged,
+and its figure is set by the arrivals rather than by the selector. The
+other three runs with the prefetch had no empty queue-cycle.
+
 
 5 Memories
 ==========
@@ -219,9 +370,9 @@ into the word. The project's own models (tb/macros/) write the word as
 given and return the read data after the clock edge. When a read and a
 write meet on one word of the link macro, the bits outside the write mask
 are read as stored and the bits under it are unknown. The link pipeline
-never reads an entry that is written on the same edge, because a cell's
-entry is written when its successor arrives, which is before the cell can
-be picked with that successor counted.
+never reads an entry that is written on the same edge, because the entry
+of a new head is read only when its successor arrived in an earlier
+cycle (4.4). An arrival in the cycle of the read is bypassed instead.
 
 In ``shift`` mode the wrappers hold every chip enable low.
 
@@ -243,7 +394,20 @@ for that half is in A1                      edge where the count rises, and both
                                             destination and the overflow rule read the
                                             same registered zero flag
 Arrival to a queue emptied by a pick        Becomes the head directly, no link written
-R2 head write after an emptying pick        Suppressed by the flag carried from the pick
+                                            when the queue was empty at the start of A1
+Arrival in the cycle that picks its         Id and own start flag registered for one
+queue's only cell                           cycle, taken into the head at the end of R1
+                                            through the head pending bit
+Arrival links to the head while the count   Bypassed into the successor; no link read is
+is one at the start of A1                   issued for a new head without a successor
+Overflow link entry requested in A1 = P     Written at the end of P+1 and forwarded by the
+and read in R1 = P+1                        link store to R2
+Refill and bypass of one queue              Never in one cycle, because the count cannot
+                                            fall from R1 to R2
+Core reset while a refill is in flight      R1 to R3 cleared. A refill in the first reset
+                                            cycle can be written, with no effect because
+                                            the count clears on the same edge, and the
+                                            free map's reset wins over the release
 Link read meets a masked write to the       Bits outside the mask read as stored
 same word
 Freed cell given out again                  Bitmap and count at the end of P+2, free from

@@ -113,7 +113,12 @@ foreach module [tee -q -s result.string select -list-mod *] {
 # Logic
 # --------------------------------------------------------------------------
 
-set clock_period_ps 1066.7
+# ABC maps against 600 ps, well under the 1,066.7 ps period, because it
+# sees no wires and no scan multiplexer. Against the period it left the
+# queue table's admission compare as a chain of single-drive cells, and
+# the selector loop kept 136.0 ps at placement, against 155.6 ps at 600 ps
+# for 0.7% more cells (run place_05).
+set mapping_target_ps 600
 set constraints $out_dir/abc.constr
 set file [open $constraints w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_R"
@@ -128,10 +133,10 @@ foreach lib $logic_libs {
 foreach cell $logic_dont_use {
   lappend abc_args -dont_use $cell
 }
-# The script maps for delay against the core period, then buffers and
-# sizes the result.
+# The script maps for delay against the target, then buffers and sizes
+# the result.
 setundef -zero
-abc {*}$abc_args -constr $constraints -D $clock_period_ps \
+abc {*}$abc_args -constr $constraints -D $mapping_target_ps \
   -script "+strash;dch;map,{D};topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
 
 splitnets

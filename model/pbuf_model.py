@@ -43,7 +43,7 @@ class ModelError(Exception):
 
 
 class Cell:
-    __slots__ = ("store", "port", "klass", "data", "eop", "starts", "direct", "written")
+    __slots__ = ("store", "port", "klass", "data", "eop", "starts", "direct", "written", "link")
 
     def __init__(self, store, port, klass, data, eop, starts, direct):
         self.store   = store
@@ -54,16 +54,36 @@ class Cell:
         self.starts  = starts
         self.direct  = direct
         self.written = None
+        self.link    = None
 
 
 class Queue:
-    __slots__ = ("cells", "open", "dropping", "last_eop")
+    """One queue: its cells in order, and the queue table's registers.
 
-    def __init__(self):
+    The registers (head, successor, their start flags and the pending head)
+    follow the specification's definition, and the cells list checks them.
+    """
+    __slots__ = ("cells", "open", "dropping", "last_eop",
+                 "head", "head_sop", "successor", "successor_sop", "pending")
+
+    def __init__(self, stale=None):
         self.cells    = deque()
         self.open     = False
         self.dropping = False
         self.last_eop = False
+        self.pending  = None
+
+        # head and successor take no reset
+        if stale is None:
+            self.head          = None
+            self.head_sop      = None
+            self.successor     = None
+            self.successor_sop = None
+        else:
+            self.head          = stale.head
+            self.head_sop      = stale.head_sop
+            self.successor     = stale.successor
+            self.successor_sop = stale.successor_sop
 
 
 class PbufModel:
@@ -110,8 +130,9 @@ class PbufModel:
         self.hold_cell  = None
         self.free       = [HALF_CELLS, HALF_CELLS, OVF_CELLS]
         self.release    = [None, None]
-        self.queues     = [Queue() for _ in range(self.queue_count)]
-        self.recent     = [None, None]
+        old = getattr(self, "queues", None)
+        self.queues     = [Queue(old[index] if old else None) for index in range(self.queue_count)]
+        self.refill     = None
         self.last_port  = None
         self.pointer    = 0
         self.egress     = [EGRESS_CREDITS] * PORTS
@@ -238,14 +259,17 @@ class PbufModel:
         a1_valid = self.input_reg is not None
 
         self._write_cells()
+        self._check_successors()
+        updates = self._table_stages()
         pick = self._select()
         if pick is not None:
             picked_queue, read = self._take(pick)
         else:
             picked_queue, read = None, None
-        allocated = self._arrive(picked_queue)
+        allocated = self._arrive(picked_queue, updates)
         if not self.core_known:
             return
+        self._table_edge(updates)
 
         # egress credits
         for port in range(PORTS):
@@ -286,8 +310,7 @@ class PbufModel:
         else:
             self.rd_valid = 0
 
-        # pick history and pointer
-        self.recent = [picked_queue, self.recent[0]]
+        # pointer and last port
         if read is not None:
             self.last_port = read[0]
             self.pointer = (read[0] + 1) % PORTS
@@ -337,15 +360,17 @@ class PbufModel:
         queue = self.queues[queue_index]
         if not queue.cells:
             return False
-        if queue_index in self.recent:
+
+        # a queue picked in P-1 is excluded by its port
+        if self.last_port is not None and port == self.last_port:
             return False
-        head = queue.cells[0]
+        head = queue.head
+        if head is not queue.cells[0]:
+            raise ModelError("step %d: head register of queue %d is not its first cell" % (self.cycle, queue_index))
         if head.store == OVERFLOW:
             if not overflow_free:
                 return False
         elif head.store != self.phase:
-            return False
-        if self.last_port is not None and port == self.last_port:
             return False
         if self.egress[port] + self.eg_pulse[port] == 0:
             return False
@@ -363,17 +388,21 @@ class PbufModel:
 
     def _take(self, queue_index):
         queue = self.queues[queue_index]
+        held = len(queue.cells)
         cell = queue.cells.popleft()
         if cell.written is None or cell.written > self.cycle:
             raise ModelError("step %d: queue %d picked before its data is written" % (self.cycle, queue_index))
-        # a cell that became the head directly carries its own start flag
+
+        # A cell that became the head directly carries its own start flag.
+        # The flags leave from the registers in R1 and are checked there.
         sop = int(cell.starts) if cell.direct else int(queue.last_eop)
         eop = 1 if cell.eop else 0
         queue.last_eop = bool(eop)
         self.departures[queue_index] = (self.departures[queue_index] + 1) & COUNTER_MASK
-        return queue_index, (cell.port, cell.klass, sop, eop, cell.data, cell.store)
+        pick = {"queue": queue_index, "held": held, "cell": cell, "tail_eop": eop, "sop": sop, "eop": eop}
+        return queue_index, [cell.port, cell.klass, sop, eop, cell.data, cell.store, pick]
 
-    def _arrive(self, picked_queue):
+    def _arrive(self, picked_queue, updates):
         if self.input_reg is None:
             return None
         port, klass, sop, eop, data = self.input_reg
@@ -422,11 +451,106 @@ class PbufModel:
             return None
 
         cell = Cell(store, port, klass, data, bool(eop), bool(sop), empty_after_pick)
+        self._link(queue_index, queue, cell, held_at_start, updates)
         queue.cells.append(cell)
         self.arrivals[queue_index] = (self.arrivals[queue_index] + 1) & COUNTER_MASK
         self.turn ^= 1
         self.a2_cell = cell
         return store
+
+    # -----------------------------------------------------------------------
+    # Queue table and successor prefetch
+    # -----------------------------------------------------------------------
+
+    def _table_stages(self):
+        """R1 and R2 of the picks of the last two cycles, from the registers
+        at the start of this cycle. Returns the register writes of the edge."""
+        updates = {"head": {}, "successor": {}, "links": []}
+
+        # R2: the link entry read in R1 refills the successor
+        if self.refill is not None:
+            queue_index, entry, _ = self.refill
+            updates["successor"][queue_index] = entry
+        self.refill = None
+
+        # R1: flags of the picked cell, head move and link read
+        reading = self.read_pipe[0]
+        if reading is None:
+            return updates
+        pick = reading[6]
+        queue_index = pick["queue"]
+        queue = self.queues[queue_index]
+        if queue.head is not pick["cell"]:
+            raise ModelError("step %d: R1 of queue %d reads a cell that is not its head register" % (self.cycle, queue_index))
+        sop = int(queue.head_sop)
+        if pick["held"] == 1:
+            eop = pick["tail_eop"]
+            if queue.pending is not None:
+                updates["head"][queue_index] = (queue.pending, queue.pending.starts)
+                queue.pending = None
+        else:
+            eop = int(queue.successor_sop)
+            if not queue.cells or queue.successor is not queue.cells[0]:
+                raise ModelError("step %d: successor register of queue %d is not its next head" % (self.cycle, queue_index))
+            updates["head"][queue_index] = (queue.successor, queue.successor_sop)
+            if len(queue.cells) >= 2:
+                entry = queue.successor.link
+                if entry is None:
+                    raise ModelError("step %d: link entry of the new head of queue %d read before it is written" % (self.cycle, queue_index))
+                self.refill = (queue_index, entry, queue.successor)
+        if (sop, eop) != (pick["sop"], pick["eop"]):
+            raise ModelError("step %d: flags of queue %d from the queue table are %d/%d, its cells give %d/%d"
+                             % (self.cycle, queue_index, sop, eop, pick["sop"], pick["eop"]))
+        reading[2] = sop
+        reading[3] = eop
+        return updates
+
+    def _link(self, queue_index, queue, cell, held_at_start, updates):
+        """Link entry, bypass and head of a stored arrival in A1."""
+        if held_at_start >= 1:
+            tail = queue.cells[-1] if queue.cells else None
+            if tail is None:
+                # the pick of this cycle took the old tail, whose entry is never read
+                entry = (cell, True)
+            else:
+                entry = (cell, bool(tail.eop))
+                updates["links"].append((tail, entry))
+                if self.refill is not None and self.refill[2] is tail:
+                    raise ModelError("step %d: link entry of queue %d read and written on one edge" % (self.cycle, queue_index))
+            if held_at_start == 1:
+                if queue_index in updates["successor"]:
+                    raise ModelError("step %d: refill and bypass of queue %d in one cycle" % (self.cycle, queue_index))
+                updates["successor"][queue_index] = entry
+        if not queue.cells:
+            if queue_index in updates["head"]:
+                raise ModelError("step %d: two head writes to queue %d" % (self.cycle, queue_index))
+            if held_at_start == 0:
+                updates["head"][queue_index] = (cell, cell.starts)
+            else:
+                queue.pending = cell
+
+    def _table_edge(self, updates):
+        for tail, entry in updates["links"]:
+            tail.link = entry
+        for queue_index, (head, sop) in updates["head"].items():
+            self.queues[queue_index].head = head
+            self.queues[queue_index].head_sop = bool(sop)
+        for queue_index, (successor, sop) in updates["successor"].items():
+            self.queues[queue_index].successor = successor
+            self.queues[queue_index].successor_sop = bool(sop)
+
+    def _check_successors(self):
+        # valid with two cells or more, except in R1 and R2 of its queue's pick
+        busy = set()
+        for stage in self.read_pipe[:2]:
+            if stage is not None:
+                busy.add(stage[6]["queue"])
+        for queue_index, queue in enumerate(self.queues):
+            if len(queue.cells) >= 2 and queue_index not in busy:
+                if queue.successor is not queue.cells[1]:
+                    raise ModelError("step %d: successor register of queue %d is not its second cell" % (self.cycle, queue_index))
+                if queue.successor_sop != queue.cells[0].eop:
+                    raise ModelError("step %d: successor start flag of queue %d is not its head's end flag" % (self.cycle, queue_index))
 
     # -----------------------------------------------------------------------
     # Register domain

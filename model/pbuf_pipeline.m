@@ -11,7 +11,7 @@ const
   EGRESS_CREDITS: 1;
   OVERFLOW:       2;
   TAGS:           CELLS + 2;
-  LONGEST_WAIT:   4;
+  LONGEST_WAIT:   3;
 
 type
   cell_t:   0 .. CELLS - 1;
@@ -43,11 +43,11 @@ type
   end;
 
   queue_entry_t: record
-    head:          cell_t;
-    tail:          cell_t;
-    count:         count_t;
-    picked_last:   boolean;
-    picked_before: boolean;
+    head:        cell_t;
+    successor:   cell_t;
+    tail:        cell_t;
+    count:       count_t;
+    picked_last: boolean;
   end;
 
   read_stage_t: record
@@ -55,6 +55,7 @@ type
     queue:   port_t;
     cell:    cell_t;
     emptied: boolean;
+    refill:  boolean;
     link:    cell_t;
     data:    data_t;
   end;
@@ -159,11 +160,11 @@ begin
   return egress_credits[p] + (egress_pulse[p] ? 1 : 0) < EGRESS_CREDITS;
 end;
 
--- eligibility rules 1 to 5 of the read port
+-- eligibility rules 1 to 4 of the read port
 function eligible(q: port_t): boolean;
 var h: cell_t;
 begin
-  if queue[q].count = 0 | queue[q].picked_last | queue[q].picked_before then
+  if queue[q].count = 0 | queue[q].picked_last then
     return false;
   end;
   h := queue[q].head;
@@ -226,7 +227,9 @@ begin
 end;
 
 -- A queue's first cell not yet read is tag 0, so the list starts at tag 1
--- while its pick is in R1 or R2.
+-- while its pick is in R1 or R2. In R1 of a pick that left cells, the
+-- head register still names the picked cell and the successor names the
+-- first cell.
 function list_in_order(q: port_t): boolean;
 var c: cell_t; tag: tag_t;
 begin
@@ -234,32 +237,14 @@ begin
     return true;
   end;
   tag := 0;
-  if r1.valid & r1.queue = q then
+  if (r1.valid & r1.queue = q) | (r2.valid & r2.queue = q) then
     tag := 1;
-    if r1.emptied then
-      if isundefined(queue[q].head) then
-        return false;
-      end;
-      c := queue[q].head;
-    else
-      if isundefined(link[r1.cell]) then
-        return false;
-      end;
-      c := link[r1.cell];
+  end;
+  if r1.valid & r1.queue = q & !r1.emptied then
+    if isundefined(queue[q].successor) then
+      return false;
     end;
-  elsif r2.valid & r2.queue = q then
-    tag := 1;
-    if r2.emptied then
-      if isundefined(queue[q].head) then
-        return false;
-      end;
-      c := queue[q].head;
-    else
-      if isundefined(r2.link) then
-        return false;
-      end;
-      c := r2.link;
-    end;
+    c := queue[q].successor;
   else
     if isundefined(queue[q].head) then
       return false;
@@ -281,6 +266,27 @@ begin
     end;
   end;
   return c = queue[q].tail;
+end;
+
+
+-- The successor of a queue with two cells or more is the entry of its head,
+-- except in R1 and R2 of a pick that left cells, while it is moved and
+-- refilled.
+function successor_holds(q: port_t): boolean;
+begin
+  if queue[q].count < 2 then
+    return true;
+  end;
+  if (r1.valid & r1.queue = q & !r1.emptied) | (r2.valid & r2.queue = q & !r2.emptied) then
+    return true;
+  end;
+  if isundefined(queue[q].successor) | isundefined(queue[q].head) then
+    return false;
+  end;
+  if isundefined(link[queue[q].head]) then
+    return false;
+  end;
+  return queue[q].successor = link[queue[q].head];
 end;
 
 
@@ -315,10 +321,10 @@ begin
 
   for q: port_t do
     undefine queue[q].head;
+    undefine queue[q].successor;
     undefine queue[q].tail;
     queue[q].count := 0;
     queue[q].picked_last := false;
-    queue[q].picked_before := false;
     egress_credits[q] := EGRESS_CREDITS;
     egress_pulse[q] := false;
     pending[q] := 0;
@@ -357,10 +363,13 @@ ruleset send: 0 .. PORTS; pulse0: boolean; pulse1: boolean do
     new_cell:     cell_t;
     remaining:    count_t;
     link_cell:    cell_t;
+    bypass:       boolean;
 
     written:      array [store_t] of boolean;
     read_data:    data_t;
     read_link:    cell_t;
+    refill:       boolean;
+    link_target:  cell_t;
     next_first:   cell_t;
     credit:       boolean;
     space:        count_t;
@@ -388,7 +397,7 @@ ruleset send: 0 .. PORTS; pulse0: boolean; pulse1: boolean do
       picked & egress_pulse[pick_queue] & egress_credits[pick_queue] = 0;
     cover "overflow head held back for a possible overflow write"
       exists q: port_t do
-        queue[q].count > 0 & !queue[q].picked_last & !queue[q].picked_before &
+        queue[q].count > 0 & !queue[q].picked_last &
         store_of(queue[q].head) = OVERFLOW & input.valid & free_count[turn] = 0 &
         !(last_valid & last_port = q) & egress_credits[q] + (egress_pulse[q] ? 1 : 0) > 0
       end;
@@ -400,6 +409,7 @@ ruleset send: 0 .. PORTS; pulse0: boolean; pulse1: boolean do
     undefine new_cell;
     undefine remaining;
     undefine link_cell;
+    bypass := false;
     if arriving then
       arrive_queue := input.data.queue;
       if free_count[turn] > 0 then
@@ -425,6 +435,16 @@ ruleset send: 0 .. PORTS; pulse0: boolean; pulse1: boolean do
                (place[link_cell] = QUEUED | (picked & pick_cell = link_cell))
                "link store: link write to a cell its queue does not hold";
       end;
+
+      -- The queue's one cell is the head, or the new head in R1, and its
+      -- successor is empty, so the arrival is bypassed into it.
+      bypass := queue[arrive_queue].count = 1 & remaining = 1;
+      cover "arrival bypassed while its queue's head moves in R1"
+        bypass & r1.valid & r1.queue = arrive_queue & !r1.emptied;
+      cover "arrival bypassed in R2 of its queue's pick"
+        bypass & r2.valid & r2.queue = arrive_queue & !r2.emptied;
+      cover "arrival linked in the pick cycle and refilled in R2"
+        picked & pick_queue = arrive_queue & queue[arrive_queue].count = 2;
       cover "arrival in the cycle that picks its queue's only cell"
         picked & pick_queue = arrive_queue & emptied;
       cover "arrival one cycle after the pick of its queue's only cell"
@@ -454,9 +474,11 @@ ruleset send: 0 .. PORTS; pulse0: boolean; pulse1: boolean do
         store_of(a2.cell) != OVERFLOW & store_of(a2.cell) != phase;
     end;
 
-    -- R1 cell read and link read
+    -- R1 cell read, and link read of the new head when it has a successor
     undefine read_data;
     undefine read_link;
+    undefine link_target;
+    refill := false;
     if r1.valid then
       assert !written[store_of(r1.cell)] "cell store: read and write of one store in a cycle";
       assert store_of(r1.cell) = OVERFLOW | store_of(r1.cell) != phase "cell store: half read in its write phase";
@@ -464,15 +486,25 @@ ruleset send: 0 .. PORTS; pulse0: boolean; pulse1: boolean do
         read_data := cell_data[r1.cell];
       end;
 
-      if !isundefined(link_cell) then
-        assert link_cell != r1.cell "link store: entry read and written on one edge";
-        cover "link read meets a masked write to another entry of its word"
-          same_link_word(link_cell, r1.cell);
-      end;
-      if !isundefined(link[r1.cell]) then
-        read_link := link[r1.cell];
+      if !r1.emptied then
+        assert !isundefined(queue[r1.queue].successor) "successor: head move with an empty successor";
+        if queue[r1.queue].count >= 2 then
+          refill := true;
+          link_target := queue[r1.queue].successor;
+          if !isundefined(link_cell) then
+            assert link_cell != link_target "link store: entry read and written on one edge";
+            cover "link read meets a masked write to another entry of its word"
+              same_link_word(link_cell, link_target);
+          end;
+          assert !isundefined(link[link_target]) "link store: refill reads an entry never written";
+          read_link := link[link_target];
+          cover "pick of the other queue in R1 of a refill"
+            picked & pick_queue != r1.queue;
+        end;
       end;
     end;
+    cover "pick in R2 of its own queue's refill"
+      picked & r2.valid & r2.refill & pick_queue = r2.queue;
 
     -- R2 data and order check
     if r2.valid then
@@ -544,12 +576,18 @@ ruleset send: 0 .. PORTS; pulse0: boolean; pulse1: boolean do
       place[pick_cell] := FLIGHT;
       if emptied then
         undefine queue[pick_queue].head;
+        undefine queue[pick_queue].successor;
         undefine queue[pick_queue].tail;
       end;
     end;
     for q: port_t do
-      queue[q].picked_before := queue[q].picked_last;
       queue[q].picked_last := picked & pick_queue = q;
+    end;
+
+    -- edge: R1 moves the successor into the head
+    if r1.valid & !r1.emptied then
+      queue[r1.queue].head := queue[r1.queue].successor;
+      undefine queue[r1.queue].successor;
     end;
 
     -- edge: R1 frees its cell
@@ -569,6 +607,10 @@ ruleset send: 0 .. PORTS; pulse0: boolean; pulse1: boolean do
       if remaining = 0 then
         queue[arrive_queue].head := new_cell;
       end;
+      if bypass then
+        assert !(r2.valid & r2.refill & r2.queue = arrive_queue) "successor: refill and bypass in one cycle";
+        queue[arrive_queue].successor := new_cell;
+      end;
       queue[arrive_queue].tail := new_cell;
       queue[arrive_queue].count := remaining + 1;
       free[new_cell] := false;
@@ -583,11 +625,11 @@ ruleset send: 0 .. PORTS; pulse0: boolean; pulse1: boolean do
       clear_write_stage(a2);
     end;
 
-    -- edge: R2 head write and free count
+    -- edge: R2 refill and free count
     if r2.valid then
-      if !r2.emptied then
-        assert !isundefined(r2.link) "link store: head write carries an unknown link";
-        queue[r2.queue].head := r2.link;
+      if r2.refill then
+        assert !isundefined(r2.link) "link store: refill carries an unknown link";
+        queue[r2.queue].successor := r2.link;
       end;
       free_count[store_of(r2.cell)] := free_count[store_of(r2.cell)] + 1;
     end;
@@ -596,6 +638,7 @@ ruleset send: 0 .. PORTS; pulse0: boolean; pulse1: boolean do
     r3 := r2;
     undefine r3.link;
     undefine r3.data;
+    undefine r3.refill;
     r2 := r1;
     if r2.valid then
       if isundefined(read_data.queue) then
@@ -603,10 +646,11 @@ ruleset send: 0 .. PORTS; pulse0: boolean; pulse1: boolean do
       else
         r2.data := read_data;
       end;
-      if r2.emptied | isundefined(read_link) then
-        undefine r2.link;
-      else
+      r2.refill := refill;
+      if refill then
         r2.link := read_link;
+      else
+        undefine r2.link;
       end;
     end;
     if picked then
@@ -614,6 +658,7 @@ ruleset send: 0 .. PORTS; pulse0: boolean; pulse1: boolean do
       r1.queue := pick_queue;
       r1.cell := pick_cell;
       r1.emptied := emptied;
+      undefine r1.refill;
       undefine r1.link;
       undefine r1.data;
     else
@@ -691,6 +736,11 @@ invariant "free map: count and first-free index agree with the bitmap"
 
 invariant "write credit: credits owed match the crossbar's count"
   owed = crossbar_credits + (wr_credit ? 1 : 0) + (input.valid ? 1 : 0);
+
+invariant "successor: names the head's next cell outside R1 and R2 of a pick"
+  forall q: port_t do
+    successor_holds(q)
+  end;
 
 invariant "order: each list holds its queue's cells in arrival order"
   forall q: port_t do

@@ -109,7 +109,8 @@ module pbuf
   logic                             queue_nonempty;
   logic [ID_WIDTH-1:0]              queue_tail;
   logic                             queue_tail_eop;
-  logic                             overflow_busy_next;
+  logic                             turn;
+  logic [1:0]                       overflow_busy_next;
 
   logic [FREE_HALF_WIDTH-1:0]       free_count_half0;
   logic [FREE_HALF_WIDTH-1:0]       free_count_half1;
@@ -143,25 +144,27 @@ module pbuf
   logic [QUEUES-1:0]                pick;
   logic                             pick_valid;
   logic [PORTS-1:0]                 pick_port;
-  logic [QUEUE_WIDTH-1:0]           pick_queue;
   logic [PORTS-1:0]                 credit_available;
-  logic [PORTS-1:0]                 credit_error;
+  logic [2:0]                       credit_errors;
 
   logic                             r1_valid;
   logic                             r2_valid;
   logic [ID_WIDTH-1:0]              r2_id;
   logic [ID_WIDTH-1:0]              r1_id;
   logic                             r1_sop;
-  logic                             r1_single;
-  logic                             r1_tail_eop;
+  logic                             r1_eop;
+  logic                             r1_refill;
+  logic [ID_WIDTH-1:0]              r1_successor;
   logic [PORT_WIDTH-1:0]            r1_port;
   logic [CLASS_WIDTH-1:0]           r1_class;
+  logic [SLICES-1:0]                r1_bank;
+  logic [SLICES-1:0]                r1_overflow;
   logic [ID_WIDTH-1:0]              successor;
   logic                             successor_eop;
-  logic                             head_update;
-  logic [PORT_WIDTH-1:0]            head_update_port;
-  logic [CLASS_WIDTH-1:0]           head_update_class;
-  logic                             head_successor_sop;
+  logic                             refill;
+  logic [PORT_WIDTH-1:0]            refill_port;
+  logic [CLASS_WIDTH-1:0]           refill_class;
+  logic                             refill_sop;
   logic [DATA_WIDTH-1:0]            half0_data;
   logic [DATA_WIDTH-1:0]            half1_data;
   logic [DATA_WIDTH-1:0]            overflow_data;
@@ -217,6 +220,7 @@ module pbuf
     .allocate_half0       (allocate_half0),
     .allocate_half1       (allocate_half1),
     .allocate_overflow    (allocate_overflow),
+    .turn_selector        (turn),
     .overflow_busy_next   (overflow_busy_next),
     .link_write           (link_write),
     .link_write_id        (link_write_id),
@@ -322,15 +326,18 @@ module pbuf
     .ready_overflow     (ready_overflow),
     .r1_id              (r1_id),
     .r1_sop             (r1_sop),
-    .r1_single          (r1_single),
-    .r1_tail_eop        (r1_tail_eop),
+    .r1_eop             (r1_eop),
     .r1_port            (r1_port),
     .r1_class           (r1_class),
-    .head_update        (head_update),
-    .head_update_port   (head_update_port),
-    .head_update_class  (head_update_class),
-    .head_successor     (successor),
-    .head_successor_sop (head_successor_sop),
+    .r1_bank            (r1_bank),
+    .r1_overflow        (r1_overflow),
+    .r1_refill          (r1_refill),
+    .r1_successor       (r1_successor),
+    .refill             (refill),
+    .refill_port        (refill_port),
+    .refill_class       (refill_class),
+    .refill_id          (successor),
+    .refill_sop         (refill_sop),
     .occupancy          (occupancy)
   );
 
@@ -342,17 +349,23 @@ module pbuf
     .rst                (core_rst[RESET_SELECTOR]),
     .ready_half         (ready_half),
     .ready_overflow     (ready_overflow),
+    .turn               (turn),
     .overflow_busy_next (overflow_busy_next),
     .credit_available   (credit_available),
     .eg_credit          (eg_credit),
     .phase              (phase),
     .pick               (pick),
     .pick_valid         (pick_valid),
-    .pick_port          (pick_port),
-    .pick_queue         (pick_queue)
+    .pick_port          (pick_port)
   );
 
   // Link store
+  // The entry read in R1 is that of the picked queue's successor, which
+  // names the cell after it.
+  logic link_read;
+
+  assign link_read = r1_valid && r1_refill;
+
   pbuf_link_store link_store (
     .clk             (core_clk),
     .rst             (core_rst[RESET_LINKS]),
@@ -361,28 +374,30 @@ module pbuf
     .write_id        (link_write_id),
     .write_successor (link_write_successor),
     .write_eop       (link_write_eop),
-    .read_valid      (r1_valid),
-    .read_id         (r1_id),
+    .read_valid      (link_read),
+    .read_id         (r1_successor),
     .successor       (successor),
     .successor_eop   (successor_eop)
   );
 
   // Cell store
   pbuf_cell_store cell_store (
-    .clk           (core_clk),
-    .scan_en       (scan_en),
-    .phase         (phase),
-    .a2_valid      (a2_valid),
-    .a2_id         (a2_id),
-    .a2_data       (a2_data),
-    .hold_valid    (hold_valid),
-    .hold_index    (hold_index),
-    .hold_data     (hold_data),
-    .read_valid    (r1_valid),
-    .read_id       (r1_id),
-    .half0_data    (half0_data),
-    .half1_data    (half1_data),
-    .overflow_data (overflow_data)
+    .clk                 (core_clk),
+    .scan_en             (scan_en),
+    .phase               (phase),
+    .a2_valid            (a2_valid),
+    .a2_id               (a2_id),
+    .a2_data             (a2_data),
+    .hold_valid          (hold_valid),
+    .hold_index          (hold_index),
+    .hold_data           (hold_data),
+    .read_valid          (r1_valid),
+    .read_index          (r1_id[INDEX_WIDTH-1:0]),
+    .read_slice_bank     (r1_bank),
+    .read_slice_overflow (r1_overflow),
+    .half0_data          (half0_data),
+    .half1_data          (half1_data),
+    .overflow_data       (overflow_data)
   );
 
   // Read port
@@ -401,20 +416,20 @@ module pbuf
     .pick_port          (pick_port),
     .r1_id              (r1_id),
     .r1_sop             (r1_sop),
-    .r1_single          (r1_single),
-    .r1_tail_eop        (r1_tail_eop),
+    .r1_eop             (r1_eop),
+    .r1_refill          (r1_refill),
     .r1_port            (r1_port),
     .r1_class           (r1_class),
     .r1_valid           (r1_valid),
     .r2_valid           (r2_valid),
     .r2_id              (r2_id),
     .credit_available   (credit_available),
-    .credit_error       (credit_error),
+    .credit_errors      (credit_errors),
     .successor_eop      (successor_eop),
-    .head_update        (head_update),
-    .head_update_port   (head_update_port),
-    .head_update_class  (head_update_class),
-    .head_successor_sop (head_successor_sop),
+    .refill             (refill),
+    .refill_port        (refill_port),
+    .refill_class       (refill_class),
+    .refill_sop         (refill_sop),
     .half0_data         (half0_data),
     .half1_data         (half1_data),
     .overflow_data      (overflow_data)
@@ -431,12 +446,11 @@ module pbuf
     .arrival_queue     (event_queue),
     .drop_valid        (event_drop),
     .drop_queue        (event_queue),
-    .depart_valid      (pick_valid),
-    .depart_queue      (pick_queue),
+    .depart            (pick),
     .err_class         (error_class),
     .err_space         (error_space),
     .err_sequence      (error_sequence),
-    .err_egress_credit (credit_error),
+    .err_egress_credit (credit_errors),
     .occupancy         (occupancy),
     .free_half0        (free_count_half0),
     .free_half1        (free_count_half1),

@@ -12,12 +12,11 @@ module pbuf_counters #(
   input  logic [$clog2(4*CLASSES)-1:0]         arrival_queue,
   input  logic                                 drop_valid,
   input  logic [$clog2(4*CLASSES)-1:0]         drop_queue,
-  input  logic                                 depart_valid,
-  input  logic [$clog2(4*CLASSES)-1:0]         depart_queue,
+  input  logic [4*CLASSES-1:0]                 depart,
   input  logic                                 err_class,
   input  logic                                 err_space,
   input  logic                                 err_sequence,
-  input  logic [3:0]                           err_egress_credit,
+  input  logic [2:0]                           err_egress_credit,
   input  logic [4*CLASSES*OCCUPANCY_WIDTH-1:0] occupancy,
   input  logic [9:0]                           free_half0,
   input  logic [9:0]                           free_half1,
@@ -35,6 +34,7 @@ module pbuf_counters #(
   localparam int DROPS      = 1;
   localparam int DEPARTURES = 2;
   localparam int GROUPS     = 3;
+  localparam int ENCODED    = 2;
 
   // Error counters, in register map order
   localparam int ERR_CLASS         = 0;
@@ -47,10 +47,14 @@ module pbuf_counters #(
   // Events are registered before they reach the counters, so the pair
   // selector and the write port each see one flop load. A read adds the
   // event still pending, so it returns every event up to the previous cycle.
-  logic                  event_valid   [GROUPS];
-  logic [QUEUE_BITS-1:0] event_queue   [GROUPS];
-  logic                  pending       [GROUPS];
-  logic [QUEUE_BITS-1:0] pending_queue [GROUPS];
+  // Departures are registered one-hot, as the pick gives them, so that no
+  // encoder follows the pick.
+  logic                  event_valid   [ENCODED];
+  logic [QUEUE_BITS-1:0] event_queue   [ENCODED];
+  logic                  pending       [ENCODED];
+  logic [QUEUE_BITS-1:0] pending_queue [ENCODED];
+  logic [QUEUES-1:0]     departed;
+  logic [QUEUES-1:0]     pending_hit   [GROUPS];
   logic [2:0]            error_event   [ERRORS];
   logic [2:0]            error_pending [ERRORS];
 
@@ -58,20 +62,19 @@ module pbuf_counters #(
   assign event_queue[ARRIVALS]   = arrival_queue;
   assign event_valid[DROPS]      = drop_valid;
   assign event_queue[DROPS]      = drop_queue;
-  assign event_valid[DEPARTURES] = depart_valid;
-  assign event_queue[DEPARTURES] = depart_queue;
 
   assign error_event[ERR_CLASS]         = {2'b00, err_class};
   assign error_event[ERR_SPACE]         = {2'b00, err_space};
   assign error_event[ERR_SEQUENCE]      = {2'b00, err_sequence};
-  assign error_event[ERR_EGRESS_CREDIT] = 3'(err_egress_credit[0]) + 3'(err_egress_credit[1])
-                                        + 3'(err_egress_credit[2]) + 3'(err_egress_credit[3]);
+  assign error_event[ERR_EGRESS_CREDIT] = err_egress_credit;
 
   always_ff @(posedge clk) begin
-    for (int group = 0; group < GROUPS; group++) begin
+    for (int group = 0; group < ENCODED; group++) begin
       pending[group]       <= event_valid[group] && !rst;
       pending_queue[group] <= event_queue[group];
     end
+
+    departed <= rst ? '0 : depart;
 
     for (int error = 0; error < ERRORS; error++)
       error_pending[error] <= rst ? 3'd0 : error_event[error];
@@ -82,10 +85,16 @@ module pbuf_counters #(
   logic [31:0] queue_next  [GROUPS][QUEUES];
 
   always_comb
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      for (int group = 0; group < ENCODED; group++)
+        pending_hit[group][queue] = pending[group] && pending_queue[group] == QUEUE_BITS'(queue);
+      pending_hit[DEPARTURES][queue] = departed[queue];
+    end
+
+  always_comb
     for (int group = 0; group < GROUPS; group++)
       for (int queue = 0; queue < QUEUES; queue++)
-        queue_next[group][queue] = queue_count[group][queue]
-                                 + 32'(pending[group] && pending_queue[group] == QUEUE_BITS'(queue));
+        queue_next[group][queue] = queue_count[group][queue] + 32'(pending_hit[group][queue]);
 
   always_ff @(posedge clk)
     for (int group = 0; group < GROUPS; group++)
@@ -115,6 +124,19 @@ module pbuf_counters #(
   assign read_queue        = read_index[QUEUE_BITS-1:0];
   assign read_queue_mapped = read_index < 6'(QUEUES);
 
+  // Occupancy of the read queue
+  // The queue table takes a departure off its count one cycle late, so a
+  // departure still pending here is taken off the occupancy read.
+  logic [OCCUPANCY_WIDTH-1:0] occupancy_held;
+  logic [OCCUPANCY_WIDTH-1:0] occupancy_less;
+  logic                       occupancy_departed;
+  logic [OCCUPANCY_WIDTH-1:0] occupancy_read;
+
+  assign occupancy_held     = occupancy[OCCUPANCY_WIDTH*read_queue +: OCCUPANCY_WIDTH];
+  assign occupancy_less     = occupancy_held - OCCUPANCY_WIDTH'(1);
+  assign occupancy_departed = departed[read_queue];
+  assign occupancy_read     = occupancy_departed ? occupancy_less : occupancy_held;
+
   // Read multiplexer
   logic [31:0] read_value;
   logic        read_mapped;
@@ -139,7 +161,7 @@ module pbuf_counters #(
       end
       4'h2: begin
         read_mapped = read_queue_mapped;
-        read_value  = 32'(occupancy[OCCUPANCY_WIDTH*read_queue +: OCCUPANCY_WIDTH]);
+        read_value  = 32'(occupancy_read);
       end
       4'h3: begin
         read_mapped = read_queue_mapped;

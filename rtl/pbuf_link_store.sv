@@ -60,9 +60,9 @@ module pbuf_link_store
 
   // Overflow links
   // The entry is written one cycle after its request, which keeps the late
-  // request off the enables of the link flops. The entry is not read in
-  // that cycle unless its cell was picked as the only cell of its queue,
-  // and then the entry is not used.
+  // request off the enables of the link flops. A successor whose link was
+  // requested in the cycle of its queue's pick is read in that next cycle,
+  // so the pending entry is forwarded to the read.
   logic                      overflow_write;
   logic [OVERFLOW_WIDTH-1:0] overflow_row;
   logic [LINK_BITS-1:0]      overflow_entry;
@@ -87,12 +87,15 @@ module pbuf_link_store
   logic                 r2_half;
   logic [1:0]           r2_entry;
   logic [LINK_BITS-1:0] r2_overflow_link;
+  logic                 overflow_forward;
+
+  assign overflow_forward = overflow_write && overflow_row == read_id[OVERFLOW_WIDTH-1:0];
 
   always_ff @(posedge clk) begin
     r2_overflow      <= read_id[ID_OVERFLOW];
     r2_half          <= read_id[ID_HALF];
     r2_entry         <= read_id[1:0];
-    r2_overflow_link <= overflow_link[read_id[OVERFLOW_WIDTH-1:0]];
+    r2_overflow_link <= overflow_forward ? overflow_entry : overflow_link[read_id[OVERFLOW_WIDTH-1:0]];
   end
 
   // Entry select

@@ -5,9 +5,8 @@
 module pbuf_pair_selector
   import pbuf_pkg::*;
 #(
-  parameter  int CLASSES     = 8,
-  localparam int QUEUES      = PORTS * CLASSES,
-  localparam int QUEUE_WIDTH = $clog2(QUEUES)
+  parameter  int CLASSES = 8,
+  localparam int QUEUES  = PORTS * CLASSES
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -16,8 +15,9 @@ module pbuf_pair_selector
   input  logic [QUEUES-1:0]      ready_half,
   input  logic [QUEUES-1:0]      ready_overflow,
 
-  // Overflow write in the next slot, one cycle ahead
-  input  logic                   overflow_busy_next,
+  // Overflow write in the next slot, one cycle ahead, for either turn
+  input  logic                   turn,
+  input  logic [1:0]             overflow_busy_next,
 
   // Egress credits
   input  logic [PORTS-1:0]       credit_available,
@@ -26,8 +26,7 @@ module pbuf_pair_selector
   output logic                   phase,
   output logic [QUEUES-1:0]      pick,
   output logic                   pick_valid,
-  output logic [PORTS-1:0]       pick_port,
-  output logic [QUEUE_WIDTH-1:0] pick_queue
+  output logic [PORTS-1:0]       pick_port
 );
 
   // Signals marked keep stay as named nets in the netlist, so timing
@@ -37,26 +36,33 @@ module pbuf_pair_selector
   // Each port term folds the credit test and the last-port rule into one
   // flop. A port picked this cycle is excluded next cycle whatever its
   // credits, and otherwise a returned credit counts from the next cycle.
-  // The overflow term is registered once per port, so that each copy
-  // drives the queues of one port only.
+  // The overflow terms are registered for both turn halves, once per port,
+  // and the registered turn chooses one, so the admission of this cycle
+  // does not reach the pick through the turn.
   logic [PORTS-1:0]            port_ok;
   logic [PORTS-1:0]            pointer;
+  (* keep *) logic [PORTS-1:0] overflow_busy_half0;
+  (* keep *) logic [PORTS-1:0] overflow_busy_half1;
   (* keep *) logic [PORTS-1:0] overflow_free;
 
   always_ff @(posedge clk)
     if (rst) begin
-      phase         <= 1'b0;
-      port_ok       <= '1;
-      pointer       <= PORTS'(1);
-      overflow_free <= '1;
+      phase               <= 1'b0;
+      port_ok             <= '1;
+      pointer             <= PORTS'(1);
+      overflow_busy_half0 <= '0;
+      overflow_busy_half1 <= '0;
     end else begin
-      phase         <= !phase;
-      port_ok       <= ~pick_port & (credit_available | eg_credit);
-      overflow_free <= {PORTS{!overflow_busy_next}};
+      phase               <= !phase;
+      port_ok             <= ~pick_port & (credit_available | eg_credit);
+      overflow_busy_half0 <= {PORTS{overflow_busy_next[0]}};
+      overflow_busy_half1 <= {PORTS{overflow_busy_next[1]}};
 
       if (pick_valid)
         pointer <= {pick_port[PORTS-2:0], pick_port[PORTS-1]};
     end
+
+  assign overflow_free = turn ? ~overflow_busy_half1 : ~overflow_busy_half0;
 
   // Eligibility
   (* keep *) logic [QUEUES-1:0] eligible;
@@ -134,12 +140,5 @@ module pbuf_pair_selector
   assign pick       = winner;
   assign pick_port  = winner_port;
   assign pick_valid = |class_any;
-
-  // Departure queue
-  always_comb begin
-    pick_queue = '0;
-    for (int queue = 0; queue < QUEUES; queue++)
-      pick_queue = pick_queue | ({QUEUE_WIDTH{pick[queue]}} & QUEUE_WIDTH'(queue));
-  end
 
 endmodule

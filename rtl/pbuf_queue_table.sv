@@ -34,17 +34,20 @@ module pbuf_queue_table
   // Picked queue in R1
   output logic [ID_WIDTH-1:0]               r1_id,
   output logic                              r1_sop,
-  output logic                              r1_single,
-  output logic                              r1_tail_eop,
+  output logic                              r1_eop,
   output logic [PORT_WIDTH-1:0]             r1_port,
   output logic [CLASS_WIDTH-1:0]            r1_class,
+  output logic [SLICES-1:0]                 r1_bank,
+  output logic [SLICES-1:0]                 r1_overflow,
+  output logic                              r1_refill,
+  output logic [ID_WIDTH-1:0]               r1_successor,
 
-  // Head from the link entry in R2
-  input  logic                              head_update,
-  input  logic [PORT_WIDTH-1:0]             head_update_port,
-  input  logic [CLASS_WIDTH-1:0]            head_update_class,
-  input  logic [ID_WIDTH-1:0]               head_successor,
-  input  logic                              head_successor_sop,
+  // Successor from the link entry in R2
+  input  logic                              refill,
+  input  logic [PORT_WIDTH-1:0]             refill_port,
+  input  logic [CLASS_WIDTH-1:0]            refill_class,
+  input  logic [ID_WIDTH-1:0]               refill_id,
+  input  logic                              refill_sop,
 
   output logic [QUEUES*OCCUPANCY_WIDTH-1:0] occupancy
 );
@@ -53,17 +56,24 @@ module pbuf_queue_table
   logic [COUNT_WIDTH-1:0] count        [QUEUES];
   logic [QUEUES-1:0]      nonempty;
   logic [QUEUES-1:0]      picked_last;
+  (* keep *) logic [QUEUES-1:0] picked_count;
+  (* keep *) logic [QUEUES-1:0] picked_read [SLICES];
   logic [QUEUES-1:0]      head_pending;
   logic [QUEUES-1:0]      open;
   logic [QUEUES-1:0]      dropping;
   logic [ID_WIDTH-1:0]    head         [QUEUES];
+  logic [ID_WIDTH-1:0]    successor    [QUEUES];
   logic [ID_WIDTH-1:0]    tail         [QUEUES];
   logic [QUEUES-1:0]      head_sop;
+  logic [QUEUES-1:0]      successor_sop;
   logic [QUEUES-1:0]      tail_eop;
   logic [QUEUES-1:0]      single_last;
   logic [QUEUES-1:0]      tail_eop_last;
+  logic [QUEUES-1:0]      several;
 
   // Per-queue terms
+  localparam int COMPARE_GROUPS = (COUNT_WIDTH + 3) / 4;
+
   logic [QUEUES-1:0]      single;
   logic [QUEUES-1:0]      below;
   logic [QUEUES-1:0]      admit;
@@ -72,7 +82,7 @@ module pbuf_queue_table
   // Last arrival
   // A cell that reaches a queue emptied by the pick of its own A1 cycle
   // becomes the head one cycle later, which keeps the pick out of the head
-  // multiplexer. The queue is blocked in that cycle by its pick history.
+  // multiplexer. The queue is blocked in that cycle by its pick.
   logic [ID_WIDTH-1:0]    last_arrival_id;
   logic                   last_arrival_sop;
 
@@ -85,10 +95,10 @@ module pbuf_queue_table
   // A head is ready when it sits in the half whose write phase is the next
   // cycle, so each candidate id is classified before the head is chosen.
   logic arrival_ready_half;
-  logic successor_ready_half;
+  logic last_arrival_ready_half;
 
-  assign arrival_ready_half   = !arrival_id[ID_OVERFLOW] && (arrival_id[ID_HALF] != phase);
-  assign successor_ready_half = !head_successor[ID_OVERFLOW] && (head_successor[ID_HALF] != phase);
+  assign arrival_ready_half      = !arrival_id[ID_OVERFLOW] && (arrival_id[ID_HALF] != phase);
+  assign last_arrival_ready_half = !last_arrival_id[ID_OVERFLOW] && (last_arrival_id[ID_HALF] != phase);
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
     localparam int PORT        = queue / CLASSES;
@@ -103,34 +113,90 @@ module pbuf_queue_table
     logic                       selected;
 
     assign queue_threshold = threshold[queue * THRESHOLD_WIDTH +: THRESHOLD_WIDTH];
-    assign below[queue]    = count[queue] < COUNT_WIDTH'(queue_threshold);
+
+    // Threshold compare
+    // The count is compared in groups of four bits whose results are kept
+    // as nets, to shorten the chain that synthesis builds for the compare.
+    // The count of a queue picked in the last cycle still holds that cell,
+    // so the compare then allows one cell more.
+    (* keep *) logic [COMPARE_GROUPS-1:0] group_less;
+    (* keep *) logic [COMPARE_GROUPS-1:0] group_equal;
+    logic                                 count_less;
+    logic                                 count_equal;
+
+    for (genvar group = 0; group < COMPARE_GROUPS; group++) begin : g_compare
+      localparam int LOW  = 4 * group;
+      localparam int HIGH = LOW + 3 < COUNT_WIDTH ? LOW + 3 : COUNT_WIDTH - 1;
+
+      assign group_less[group]  = count[queue][HIGH:LOW] < queue_threshold[HIGH:LOW];
+      assign group_equal[group] = count[queue][HIGH:LOW] == queue_threshold[HIGH:LOW];
+    end
+
+    always_comb begin
+      count_less  = 1'b0;
+      count_equal = 1'b1;
+      for (int group = COMPARE_GROUPS - 1; group >= 0; group--) begin
+        count_less  = count_less || (count_equal && group_less[group]);
+        count_equal = count_equal && group_equal[group];
+      end
+    end
+
+    assign below[queue]    = count_less || (picked_count[queue] && count_equal);
     assign single[queue]   = count[queue] == COUNT_WIDTH'(1);
+    assign several[queue]  = count[queue] >= COUNT_WIDTH'(3);
     assign admit[queue]    = arrival_sop ? below[queue] : (open[queue] && !dropping[queue]);
     assign refuse[queue]   = arrival_sop ? !below[queue] : (open[queue] && dropping[queue]);
     assign selected        = arrival_queue[queue];
     assign arrival         = selected && admit[queue] && arrival_room;
 
-    // Head events
-    logic link_head;
+    // Head and successor events
+    // A cell selected for an empty queue is taken as its head whether or
+    // not it is admitted, which keeps the threshold compare off the head
+    // registers. A head of an empty queue is never read. In the cycle after
+    // a pick that leaves cells behind, the successor moves into the head.
+    // A stored arrival to a queue of one cell is its successor, and the
+    // link entry read in R1 refills the successor of a queue that kept two.
     logic arrival_head;
+    logic move_head;
+    logic only_one;
+    logic bypass;
+    logic link_refill;
 
-    assign arrival_head = arrival && !nonempty[queue];
-    assign link_head    = head_update
-                       && head_update_port == PORT_WIDTH'(PORT)
-                       && head_update_class == CLASS_WIDTH'(CLASS_INDEX);
+    assign arrival_head = selected && !nonempty[queue];
+    assign move_head    = picked_last[queue] && !single_last[queue];
+    assign only_one     = picked_count[queue] ? count[queue] == COUNT_WIDTH'(2) : single[queue];
+    assign bypass       = arrival && only_one;
+    assign link_refill  = refill
+                       && refill_port == PORT_WIDTH'(PORT)
+                       && refill_class == CLASS_WIDTH'(CLASS_INDEX);
 
     // Count
-    // The outcomes with and without a pick are prepared apart, so the
-    // pick only selects between them.
-    logic [COUNT_WIDTH-1:0] count_kept;
-    logic [COUNT_WIDTH-1:0] count_picked;
+    // A pick is taken off the count one cycle late, through a copy of the
+    // registered pick, so the pick drives no count bit. Until then the count
+    // includes the picked cell. The admission compare, the successor tests
+    // and the occupancy read see that cycle, and each corrects for it. The
+    // picked queue cannot be picked again in that cycle, so the single test
+    // at a pick needs no correction. The incremented and decremented counts
+    // are kept as nets, so that the late arrival only selects among them and
+    // is not taken into the carry.
+    (* keep *) logic [COUNT_WIDTH-1:0] count_up;
+    (* keep *) logic [COUNT_WIDTH-1:0] count_down;
+    logic [COUNT_WIDTH-1:0]            count_next;
 
-    assign count_kept   = arrival ? count[queue] + COUNT_WIDTH'(1) : count[queue];
-    assign count_picked = arrival ? count[queue] : count[queue] - COUNT_WIDTH'(1);
+    assign count_up   = count[queue] + COUNT_WIDTH'(1);
+    assign count_down = count[queue] - COUNT_WIDTH'(1);
+
+    always_comb
+      case ({arrival, picked_count[queue]})
+        2'b10:   count_next = count_up;
+        2'b01:   count_next = count_down;
+        default: count_next = count[queue];
+      endcase
 
     // Readiness without a pick
-    // A pick this cycle clears both ready bits, and the registered pick
-    // clears them in the cycle after.
+    // A pick this cycle clears both ready bits. In the next cycle they are
+    // taken from the head that the queue then holds, so a picked queue can
+    // be picked again two cycles later.
     logic head_ready_half;
     logic head_overflow;
     logic filled;
@@ -147,16 +213,19 @@ module pbuf_queue_table
       if (arrival_head) begin
         head_ready_half = arrival_ready_half;
         head_overflow   = arrival_id[ID_OVERFLOW];
-      end else if (link_head) begin
-        head_ready_half = successor_ready_half;
-        head_overflow   = head_successor[ID_OVERFLOW];
+      end else if (head_pending[queue]) begin
+        head_ready_half = last_arrival_ready_half;
+        head_overflow   = last_arrival_id[ID_OVERFLOW];
+      end else if (move_head) begin
+        head_ready_half = !successor[queue][ID_OVERFLOW] && (successor[queue][ID_HALF] != phase);
+        head_overflow   = successor[queue][ID_OVERFLOW];
       end else begin
         head_ready_half = !head[queue][ID_OVERFLOW] && (head[queue][ID_HALF] != phase);
         head_overflow   = head[queue][ID_OVERFLOW];
       end
 
-    assign ready_half_kept     = !picked_last[queue] && filled && head_ready_half;
-    assign ready_overflow_kept = !picked_last[queue] && filled && head_overflow;
+    assign ready_half_kept     = filled && head_ready_half;
+    assign ready_overflow_kept = filled && head_overflow;
 
     // Control state
     always_ff @(posedge clk)
@@ -164,15 +233,17 @@ module pbuf_queue_table
         count[queue]          <= '0;
         nonempty[queue]       <= 1'b0;
         picked_last[queue]    <= 1'b0;
+        picked_count[queue]   <= 1'b0;
         head_pending[queue]   <= 1'b0;
         ready_half[queue]     <= 1'b0;
         ready_overflow[queue] <= 1'b0;
         open[queue]           <= 1'b0;
         dropping[queue]       <= 1'b0;
       end else begin
-        count[queue]          <= pick[queue] ? count_picked : count_kept;
+        count[queue]          <= count_next;
         nonempty[queue]       <= pick[queue] ? nonempty_picked : filled;
         picked_last[queue]    <= pick[queue];
+        picked_count[queue]   <= pick[queue];
         head_pending[queue]   <= pick[queue] && pending_picked;
         ready_half[queue]     <= !pick[queue] && ready_half_kept;
         ready_overflow[queue] <= !pick[queue] && ready_overflow_kept;
@@ -195,9 +266,19 @@ module pbuf_queue_table
       end else if (head_pending[queue]) begin
         head[queue]     <= last_arrival_id;
         head_sop[queue] <= last_arrival_sop;
-      end else if (link_head) begin
-        head[queue]     <= head_successor;
-        head_sop[queue] <= head_successor_sop;
+      end else if (move_head) begin
+        head[queue]     <= successor[queue];
+        head_sop[queue] <= successor_sop[queue];
+      end
+
+      // A refill and a bypass never meet, because a refill needs two cells
+      // in the queue and a bypass one.
+      if (bypass) begin
+        successor[queue]     <= arrival_id;
+        successor_sop[queue] <= tail_eop[queue] || arrival_sop;
+      end else if (link_refill) begin
+        successor[queue]     <= refill_id;
+        successor_sop[queue] <= refill_sop;
       end
 
       if (arrival)
@@ -226,25 +307,58 @@ module pbuf_queue_table
       queue_tail = queue_tail | ({ID_WIDTH{arrival_queue[queue]}} & tail[queue]);
   end
 
+  // Read location for the cell macros
+  // Each slice of macros takes the bank and store of the picked head from
+  // its own copy of the registered pick, which then drives no other load.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_read_copy
+    always_ff @(posedge clk)
+      if (rst[0])
+        picked_read[slice] <= '0;
+      else
+        picked_read[slice] <= pick;
+
+    always_comb begin
+      r1_bank[slice]     = 1'b0;
+      r1_overflow[slice] = 1'b0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        r1_bank[slice]     = r1_bank[slice] | (picked_read[slice][queue] & head[queue][ID_BANK]);
+        r1_overflow[slice] = r1_overflow[slice] | (picked_read[slice][queue] & head[queue][ID_OVERFLOW]);
+      end
+    end
+  end
+
   // Picked queue select
-  // The pick of the last cycle selects here. The head of a picked queue
-  // does not change in the cycle after its pick, and the count and tail
-  // flag are taken from their copies of that cycle.
-  logic [ID_WIDTH-1:0] port_head [PORTS];
+  // The pick of the last cycle selects here. The head register still holds
+  // the picked cell in that cycle, and the tail flag is taken from its copy
+  // of the pick cycle. The end flag of a cell with a successor is the
+  // successor's start flag. The successor's entry is read when the queue
+  // keeps two cells after the pick, three in the count that still holds
+  // the picked cell.
+  logic [ID_WIDTH-1:0] port_head      [PORTS];
+  logic [ID_WIDTH-1:0] port_successor [PORTS];
+  logic                r1_single;
+  logic                r1_tail_eop;
 
   always_comb begin
-    r1_sop      = |(picked_last & head_sop);
-    r1_single   = |(picked_last & single_last);
-    r1_tail_eop = |(picked_last & tail_eop_last);
-    r1_id       = '0;
-    r1_port     = '0;
-    r1_class    = '0;
+    r1_sop       = |(picked_last & head_sop);
+    r1_single    = |(picked_last & single_last);
+    r1_tail_eop  = |(picked_last & tail_eop_last);
+    r1_eop       = r1_single ? r1_tail_eop : |(picked_last & successor_sop);
+    r1_refill    = |(picked_last & several);
+    r1_id        = '0;
+    r1_successor = '0;
+    r1_port      = '0;
+    r1_class     = '0;
 
     for (int port = 0; port < PORTS; port++) begin
-      port_head[port] = '0;
-      for (int class_index = 0; class_index < CLASSES; class_index++)
-        port_head[port] = port_head[port] | ({ID_WIDTH{picked_last[port * CLASSES + class_index]}} & head[port * CLASSES + class_index]);
-      r1_id = r1_id | port_head[port];
+      port_head[port]      = '0;
+      port_successor[port] = '0;
+      for (int class_index = 0; class_index < CLASSES; class_index++) begin
+        port_head[port]      = port_head[port] | ({ID_WIDTH{picked_last[port * CLASSES + class_index]}} & head[port * CLASSES + class_index]);
+        port_successor[port] = port_successor[port] | ({ID_WIDTH{picked_last[port * CLASSES + class_index]}} & successor[port * CLASSES + class_index]);
+      end
+      r1_id        = r1_id | port_head[port];
+      r1_successor = r1_successor | port_successor[port];
     end
 
     for (int queue = 0; queue < QUEUES; queue++) begin

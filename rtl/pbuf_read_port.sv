@@ -23,22 +23,22 @@ module pbuf_read_port
   input  logic [PORTS-1:0]       pick_port,
   input  logic [ID_WIDTH-1:0]    r1_id,
   input  logic                   r1_sop,
-  input  logic                   r1_single,
-  input  logic                   r1_tail_eop,
+  input  logic                   r1_eop,
+  input  logic                   r1_refill,
   input  logic [PORT_WIDTH-1:0]  r1_port,
   input  logic [CLASS_WIDTH-1:0] r1_class,
   output logic                   r1_valid,
   output logic                   r2_valid,
   output logic [ID_WIDTH-1:0]    r2_id,
   output logic [PORTS-1:0]       credit_available,
-  output logic [PORTS-1:0]       credit_error,
+  output logic [2:0]             credit_errors,
 
-  // R2 link entry and head update
+  // R2 link entry and successor refill
   input  logic                   successor_eop,
-  output logic                   head_update,
-  output logic [PORT_WIDTH-1:0]  head_update_port,
-  output logic [CLASS_WIDTH-1:0] head_update_class,
-  output logic                   head_successor_sop,
+  output logic                   refill,
+  output logic [PORT_WIDTH-1:0]  refill_port,
+  output logic [CLASS_WIDTH-1:0] refill_class,
+  output logic                   refill_sop,
 
   // R2 read data
   input  logic [DATA_WIDTH-1:0]  half0_data,
@@ -68,6 +68,8 @@ module pbuf_read_port
       picked_last  <= pick_port;
     end
 
+  logic [PORTS-1:0] overrun;
+
   for (genvar port = 0; port < PORTS; port++) begin : g_credit
     logic [CREDIT_WIDTH-1:0] count;
     logic                    full;
@@ -82,7 +84,7 @@ module pbuf_read_port
 
     assign full                   = count == CREDIT_WIDTH'(EGRESS_CREDITS);
     assign credit_available[port] = count != '0 || credit_pulse[port];
-    assign credit_error[port]     = credit_pulse[port] && full && !pick_port[port];
+    assign overrun[port]          = credit_pulse[port] && full;
 
     always_ff @(posedge clk)
       if (rst)
@@ -91,14 +93,28 @@ module pbuf_read_port
         credit_last[port] <= count;
   end
 
+  // Credit errors
+  // A pulse into a full counter is an error unless the same cycle's pick
+  // takes a credit of that port. The pick names one port at most, so the
+  // pick only chooses between two sums prepared from registered state. Both
+  // sums are kept as nets, so that synthesis does not take the pick into
+  // the adder.
+  (* keep *) logic [2:0] overrun_count;
+  (* keep *) logic [2:0] overrun_less;
+  logic                  overrun_picked;
+
+  assign overrun_count  = 3'(overrun[0]) + 3'(overrun[1]) + 3'(overrun[2]) + 3'(overrun[3]);
+  assign overrun_less   = overrun_count - 3'd1;
+  assign overrun_picked = |(overrun & pick_port);
+  assign credit_errors  = overrun_picked ? overrun_less : overrun_count;
+
   // Pipeline control
   logic                   r3_valid;
   logic [PORT_WIDTH-1:0]  r2_port;
   logic [CLASS_WIDTH-1:0] r2_class;
   logic                   r2_sop;
-  logic                   r2_single;
-  logic                   r2_tail_eop;
   logic                   r2_eop;
+  logic                   r2_refill;
   logic [PORT_WIDTH-1:0]  r3_port;
   logic [CLASS_WIDTH-1:0] r3_class;
   logic                   r3_sop;
@@ -119,8 +135,8 @@ module pbuf_read_port
     r2_port     <= r1_port;
     r2_class    <= r1_class;
     r2_sop      <= r1_sop;
-    r2_single   <= r1_single;
-    r2_tail_eop <= r1_tail_eop;
+    r2_eop      <= r1_eop;
+    r2_refill   <= r1_refill;
     r2_id       <= r1_id;
 
     r3_port     <= r2_port;
@@ -129,14 +145,13 @@ module pbuf_read_port
     r3_eop      <= r2_eop;
   end
 
-  // End flag and head update
-  // A pick that took the only cell of its queue carries that fact here, so
-  // the link entry does not overwrite a head set by a later arrival.
-  assign r2_eop             = r2_single ? r2_tail_eop : successor_eop;
-  assign head_update        = r2_valid && !r2_single;
-  assign head_update_port   = r2_port;
-  assign head_update_class  = r2_class;
-  assign head_successor_sop = successor_eop;
+  // Successor refill
+  // The link entry read in R1 names the successor of the new head, and its
+  // end flag is that successor's start flag.
+  assign refill       = r2_valid && r2_refill;
+  assign refill_port  = r2_port;
+  assign refill_class = r2_class;
+  assign refill_sop   = successor_eop;
 
   // Read multiplexer
   // The one-hot selects are registered once for every 64 data bits, so no

@@ -53,7 +53,8 @@ module pbuf_write_port
   output logic                           allocate_overflow,
 
   // Pair selector
-  output logic                           overflow_busy_next,
+  output logic                           turn_selector,
+  output logic [1:0]                     overflow_busy_next,
 
   // Link store
   output logic                           link_write,
@@ -157,15 +158,17 @@ module pbuf_write_port
   assign error_sequence = !in_sop && !queue_open && |in_queue;
 
   // Overflow busy in the next cycle
-  // The selector registers this, so its eligibility test starts from a
-  // flop. A stored cell turns to the other half, which takes no allocation
+  // One term per turn half, which the selector registers and chooses with
+  // its own copy of the turn register, so that admission stays out of the
+  // pick. The half named by the next cycle's turn takes no allocation in
   // this cycle, so only kept zero flags are needed.
-  logic turn_next;
-  logic zero_next_turn;
+  logic            turn_next;
+  (* keep *) logic turn_copy;
 
-  assign turn_next          = turn ^ stored;
-  assign zero_next_turn     = turn_next ? free_zero_kept_half1 : free_zero_kept_half0;
-  assign overflow_busy_next = wr_valid && zero_next_turn;
+  assign turn_next             = turn ^ stored;
+  assign turn_selector         = turn_copy;
+  assign overflow_busy_next[0] = wr_valid && free_zero_kept_half0;
+  assign overflow_busy_next[1] = wr_valid && free_zero_kept_half1;
 
   // Turn, A2 and hold stages
   logic hold_wait;
@@ -174,13 +177,15 @@ module pbuf_write_port
 
   always_ff @(posedge clk)
     if (rst) begin
-      turn       <= 1'b0;
-      a2_valid   <= 1'b0;
-      hold_valid <= 1'b0;
+      turn          <= 1'b0;
+      turn_copy     <= 1'b0;
+      a2_valid      <= 1'b0;
+      hold_valid    <= 1'b0;
     end else begin
-      turn       <= turn_next;
-      a2_valid   <= stored;
-      hold_valid <= hold_wait;
+      turn          <= turn_next;
+      turn_copy     <= turn_next;
+      a2_valid      <= stored;
+      hold_valid    <= hold_wait;
     end
 
   always_ff @(posedge clk) begin

@@ -109,7 +109,7 @@ placement and without taps and fillers after routing.
      - 7,924
      - 61,026
    * - `place_03 <place_03.rst>`_
-     - after f273669
+     - 64daaf4
      - detailed placement, scratch global route
      - +40.2
      - 0
@@ -118,3 +118,33 @@ placement and without taps and fillers after routing.
      - --
      - 33,497
      - 59,959
+   * - `hold_01 <hold_01.rst>`_
+     - 64daaf4 on route_02
+     - threshold swap on the routed block
+     - +10.9
+     - 0
+     - -3.8
+     - --
+     - --
+     - --
+     - --
+   * - `place_04 <place_04.rst>`_
+     - f273669 with the restructured selector
+     - detailed placement, two RTL versions
+     - +27.2
+     - 0
+     - --
+     - --
+     - --
+     - 33,501
+     - 52,642 synthesized
+   * - `place_05 <place_05.rst>`_
+     - f273669 with the successor prefetch
+     - detailed placement, two RTL versions
+     - +25.5
+     - 0
+     - --
+     - --
+     - --
+     - 33,773
+     - 54,163 synthesized

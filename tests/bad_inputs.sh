@@ -34,6 +34,18 @@ expect_fail() {
   echo "$verdict" >> "$verdicts"
 }
 
+# Reference model without the successor bypass
+mkdir -p "$work/bad_model/model" "$work/bad_model/scripts"
+cp model/pbuf_model.py "$work/bad_model/model/"
+cp scripts/model_cases.py "$work/bad_model/scripts/"
+sed -i -f tests/cases/model_no_bypass.sed "$work/bad_model/model/pbuf_model.py"
+expect_fail model_bypass "successor register" python3 "$work/bad_model/scripts/model_cases.py" tests/cases/prefetch_bypass.case
+
+# Reference model with an emptied queue's head flag from the successor
+cp model/pbuf_model.py "$work/bad_model/model/"
+sed -i -f tests/cases/model_head_successor_sop.sed "$work/bad_model/model/pbuf_model.py"
+expect_fail model_head_sop "flags of queue" python3 "$work/bad_model/scripts/model_cases.py" tests/cases/prefetch_emptied_arrival.case
+
 # Scan shift with chain 7 cut in the middle
 # The slowest case, so it runs in the background from its own netlist of
 # the placed database while the others follow.
