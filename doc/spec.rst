@@ -167,6 +167,14 @@ head pending       1     the arrival of the pick cycle becomes the head in R1
 valid, because the count and the pick pipeline decide every use of it
 (4.4).
 
+The RTL keeps the pick out of the count register. It registers the pick
+one-hot and subtracts it one cycle later, in R1, so the count register
+of a picked queue still includes the picked cell in R1. The admission
+compare and the occupancy read subtract the registered pick, and the R1
+link read, which needs two cells left after the pick, tests the register
+for at least three. The count as this section uses it is the register
+less the registered pick.
+
 The selector reads registered state only: counts, ready bits, the last
 picked port, the round-robin pointer, the phase, the turn bit, the input
 register's valid bit, the free counts, and the egress credits with their

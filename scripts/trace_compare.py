@@ -22,6 +22,9 @@ MIN_CYCLES  = 2000
 RUN_SECONDS = 1800
 CONTEXT     = 6
 
+# sustained workload, and one class per port with random and port-order arrivals
+TRACED_RUNS = ("test=workload", "test=one_class")
+
 # field widths in hex digits, in line order
 INPUT_WIDTHS = collections.OrderedDict([
     ("core_rst_n", 1), ("reg_rst_n", 1), ("reg_edge", 1),
@@ -67,10 +70,10 @@ def load_design():
     return design
 
 
-def workload_plusargs(design):
-    runs = [entry for entry in design["bench"].get("plusargs") or [] if "test=workload" in entry]
+def run_plusargs(design, name):
+    runs = [entry for entry in design["bench"].get("plusargs") or [] if "+" + name in entry.split()]
     if len(runs) != 1:
-        raise CompareFailure("design.json lists %d runs with test=workload, expected 1" % len(runs))
+        raise CompareFailure("design.json lists %d runs with %s, expected 1" % (len(runs), name))
     arguments = runs[0].split()
     clocks = design.get("clocks") or []
     if clocks and clocks[0].get("period_ns") is not None:
@@ -114,8 +117,8 @@ def build_bench(design):
     return binary
 
 
-def run_bench(binary, arguments):
-    log_path = os.path.join(BUILD_DIR, "workload.log")
+def run_bench(binary, name, arguments):
+    log_path = os.path.join(BUILD_DIR, name.split("=")[-1] + ".log")
     print("run:   %s %s" % (os.path.relpath(binary, ROOT), " ".join(arguments)))
     with open(log_path, "w") as log:
         try:
@@ -270,20 +273,28 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        status = 0
+        results = []
         if arguments.trace:
             path = os.path.abspath(arguments.trace)
             if not os.path.isfile(path):
                 raise CompareFailure("trace file %s not found" % arguments.trace)
+            compared, total = compare(path)
+            results.append((os.path.basename(path), compared))
         else:
             design = load_design()
-            plusargs = workload_plusargs(design)
+            runs = [(name, run_plusargs(design, name)) for name in TRACED_RUNS]
             binary = build_bench(design)
-            path, status = run_bench(binary, plusargs)
-        compared, total = compare(path)
-        if status != 0:
-            raise CompareFailure("simulation exited with status %d, see %s"
-                                 % (status, os.path.relpath(path, ROOT)))
+            for name, plusargs in runs:
+                path, status = run_bench(binary, name, plusargs)
+                try:
+                    compared, total = compare(path)
+                except CompareFailure as failure:
+                    raise CompareFailure("%s: %s" % (name, failure))
+                if status != 0:
+                    raise CompareFailure("%s: simulation exited with status %d, see %s"
+                                         % (name, status, os.path.relpath(path, ROOT)))
+                print("%s: %d cycles compared" % (name, compared))
+                results.append((name, compared))
     except CompareFailure as failure:
         print("TRACE COMPARE FAIL %s" % failure)
         return 1
@@ -292,7 +303,7 @@ def main():
         print("TRACE COMPARE FAIL crash in the compare")
         return 1
 
-    print("TRACE COMPARE PASS %d cycles" % compared)
+    print("TRACE COMPARE PASS %s" % ", ".join("%s %d cycles" % result for result in results))
     return 0
 
 

@@ -469,8 +469,6 @@ module pbuf_tb;
     cell_t head;
     if (cells_in(q) == 0)
       return 0;
-    if (q == pick_queue_d1 || q == pick_queue_d2)
-      return 0;
     port = q / classes;
     if (pick_queue_d1 >= 0 && pick_queue_d1 / classes == port)
       return 0;
@@ -1313,9 +1311,10 @@ module pbuf_tb;
     logic [31:0] at_cycle;
   } order_t;
 
-  localparam int GEN_OFF     = 0;
-  localparam int GEN_BACKLOG = 1;
-  localparam int GEN_RANDOM  = 2;
+  localparam int GEN_OFF        = 0;
+  localparam int GEN_BACKLOG    = 1;
+  localparam int GEN_RANDOM     = 2;
+  localparam int GEN_PORT_ORDER = 3;
 
   int           crossbar_delay;
   int           crossbar_credits;
@@ -1366,6 +1365,13 @@ module pbuf_tb;
         candidates++;
     if (candidates == 0)
       return -1;
+    // Port order gives the cycle at the pins to port cycle mod 4
+    if (generator == GEN_PORT_ORDER) begin
+      for (int q = 0; q < queues; q++)
+        if (active[q] && q / classes == (cycle + 1) % PORTS)
+          return q;
+      return -1;
+    end
     if (generator == GEN_RANDOM) begin
       int pick;
       pick = random_below(candidates);
@@ -1948,38 +1954,51 @@ module pbuf_tb;
     error = (error > 0.0) ? $sqrt(error / real'(batches)) : 0.0;
   endtask
 
+  // Each arrival order starts from an empty block and fills it with its own
+  // arrivals. Port-order arrivals can leave the fill near 0.95 cells per
+  // cycle and settle only after about 25,000 cycles, so each window follows
+  // 30,000 cycles at its own crossbar delay. A queue that runs empty is reported
+  // with the figure and does not fail the run by itself, because idle queues
+  // can only lower it.
   task automatic test_one_class();
-    real rates  [2];
-    real errors [2];
-    int  empty  [2];
-    real lowest;
-    start_run(60000);
-    egress_delay   = 10;
-    packet_min     = 1;
-    packet_max     = 1;
+    string order_names [2];
+    real   rates  [2][2];
+    real   errors [2][2];
+    int    empty  [2][2];
+    real   lowest;
+    order_names = '{"random ports", "port order"};
+    start_run(230000);
+    egress_delay = 10;
+    packet_min   = 1;
+    packet_max   = 1;
     clear_active();
     for (int p = 0; p < PORTS; p++)
       active[p * classes + classes - 1] = 1;
-    generator = GEN_RANDOM;
-    crossbar_delay = 2;
-    fill_buffer(1400);
-    for (int d = 0; d < 2; d++) begin
-      crossbar_delay = 2 + d;
-      wait_cycles(200);
-      measure_batches(ONE_CLASS_BATCHES, ONE_CLASS_BATCH_CYCLES, rates[d], errors[d], empty[d]);
-      $display("one class per port: credit-to-cell delay %0d, %0.4f cells per cycle over %0d cycles, standard error %0.4f, %0d empty queue-cycles",
-               crossbar_delay, rates[d], ONE_CLASS_BATCHES * ONE_CLASS_BATCH_CYCLES, errors[d], empty[d]);
-      if (empty[d] != 0)
-        fail("a queue ran empty during the one-class measurement, so the figure is not that of backlogged queues");
+    lowest = 1.0;
+
+    for (int o = 0; o < 2; o++) begin
+      generator      = (o == 0) ? GEN_RANDOM : GEN_PORT_ORDER;
+      crossbar_delay = 2;
+      fill_buffer(1400);
+      for (int d = 0; d < 2; d++) begin
+        crossbar_delay = 2 + d;
+        wait_cycles(ONE_CLASS_WARMUP_CYCLES);
+        measure_batches(ONE_CLASS_BATCHES, ONE_CLASS_BATCH_CYCLES, rates[o][d], errors[o][d], empty[o][d]);
+        $display("one class per port, %s, credit-to-cell delay %0d: %0.4f cells per cycle over %0d cycles, standard error %0.4f, %0d empty queue-cycles",
+                 order_names[o], crossbar_delay, rates[o][d], ONE_CLASS_BATCHES * ONE_CLASS_BATCH_CYCLES,
+                 errors[o][d], empty[o][d]);
+        if (rates[o][d] < ONE_CLASS_TARGET)
+          fail($sformatf("one active class per port, %s, credit-to-cell delay %0d, gives %0.4f cells per cycle, four 100GbE ports need %0.4f",
+                         order_names[o], crossbar_delay, rates[o][d], ONE_CLASS_TARGET));
+        if (rates[o][d] < lowest)
+          lowest = rates[o][d];
+      end
+      generator = GEN_OFF;
+      wait_idle(3000);
+      check_no_loss();
     end
-    generator = GEN_OFF;
-    wait_idle(3000);
-    check_no_loss();
-    lowest = (rates[0] < rates[1]) ? rates[0] : rates[1];
+
     $display("FIGURE one_class_cells_per_cycle %0.4f", lowest);
-    if (lowest < ONE_CLASS_TARGET)
-      fail($sformatf("one active class per port gives %0.4f cells per cycle, four 100GbE ports need %0.4f",
-                     lowest, ONE_CLASS_TARGET));
   endtask
 
   // -------------------------------------------------------------------------
@@ -2148,6 +2167,39 @@ module pbuf_tb;
       check_egress_credits(p, 2 + parity);
   endtask
 
+  // Internal core reset from R1 (stage 1) or R2 (stage 2) of a pick that
+  // refills the successor. Head and successor are not reset, so the queue
+  // takes a packet and two cells at once afterwards, over its stale ids.
+  // The credit is released two cycles before the pick, because the egress
+  // pipeline sends no pulse while the pin is low.
+  task automatic reset_in_refill(int stage);
+    int q;
+    int pick;
+    int ids [3];
+    int internal_end;
+    q = classes - 1;
+    wait_idle(2000);
+    block_port(0, 0);
+    for (int i = 0; i < 3; i++)
+      place_cell(q, 0, 0, 1, 1, ids[i]);
+    pick = pick_cycle_for(0, cycle + 8);
+    list_push(RELEASE_LIST + 0, pick - 2);
+    core_reset_from   = pick + stage - 2;
+    core_reset_length = CORE_RESET_MIN_CYCLES;
+    internal_end      = core_reset_from + core_reset_length + 1;
+    wait_until_cycle(pick);
+    if (pick_queue_d1 != q)
+      fail($sformatf("bench: queue %0d picked in cycle %0d, planned queue %0d", pick_queue_d1, pick, q));
+    wait_until_cycle(internal_end + 20);
+    release_port(0);
+    for (int i = 0; i < 3; i++)
+      void'(order_cell(0, q % classes, i == 0, i == 2, 0, 0));
+    for (int i = 0; i < 2; i++)
+      void'(order_cell(0, q % classes, 1, 1, 0, 0));
+    wait_idle(2000);
+    check_no_loss();
+  endtask
+
   task automatic test_core_reset();
     int          reset_end;
     int          early_read;
@@ -2254,6 +2306,10 @@ module pbuf_tb;
     // Minimum width, pin falling on both clock phases
     short_core_reset(0);
     short_core_reset(1);
+
+    // Reset in the middle of a successor refill
+    reset_in_refill(1);
+    reset_in_refill(2);
     sweep_registers();
   endtask
 
@@ -2485,8 +2541,8 @@ module pbuf_tb;
       fail($sformatf("bench: queue %0d picked in cycle %0d, planned the full half's filler", pick_queue_d1, pick));
     if (picks == 2) begin
       wait_until_cycle(pick + 2);
-      if (pick_queue_d1 != filler - 1)
-        fail($sformatf("bench: queue %0d picked in cycle %0d, planned the full half's second filler", pick_queue_d1, pick + 2));
+      if (pick_queue_d1 != filler && pick_queue_d1 != filler - 1)
+        fail($sformatf("bench: queue %0d picked in cycle %0d, planned a filler of the full half", pick_queue_d1, pick + 2));
     end
     wait_until_cycle(pick + k + 12);
     release_until_empty(0);
@@ -2659,10 +2715,35 @@ module pbuf_tb;
                 "drops at a threshold change");
   endtask
 
+  // A first cell in the cycle after a pick is admitted against the count
+  // without the picked cell
+  task automatic threshold_after_pick(int q, int held, int threshold);
+    int port;
+    int pick;
+    port = q / classes;
+    drain_credits(port);
+    expect_write(ADDR_THRESHOLD + 12'(4 * q), 32'(held + 1), 4'hF, RESP_OKAY, "threshold write");
+    for (int i = 0; i < held; i++)
+      void'(order_cell(port, q % classes, 1, 1, 0, 0));
+    wait_settled();
+    if (cells_in(q) != held)
+      fail($sformatf("bench: queue %0d holds %0d cells, planned %0d", q, cells_in(q), held));
+    expect_write(ADDR_THRESHOLD + 12'(4 * q), 32'(threshold), 4'hF, RESP_OKAY, "threshold write");
+    wait_settled();
+    pick = pick_cycle_for(int'(cell_at(q, 0).store), cycle + 4);
+    list_push(RELEASE_LIST + port, pick - 1);
+    void'(order_cell(port, q % classes, 1, 1, pick, 0));
+    wait_until_cycle(pick);
+    if (pick_queue_d1 != q)
+      fail($sformatf("bench: queue %0d picked in cycle %0d, planned queue %0d", pick_queue_d1, pick, q));
+    wait_cycles(4);
+    release_until_empty(port);
+  endtask
+
   task automatic test_threshold();
     int levels [9];
     levels = '{0, 1, 2, 3, 5, 8, 13, 1023, 2047};
-    start_run(12000);
+    start_run(20000);
     for (int q = 0; q < queues; q++)
       expect_write(ADDR_THRESHOLD + 12'(4 * q), 32'(levels[random_below(9)]), 4'hF, RESP_OKAY, "threshold write");
     egress_delay     = 24;
@@ -2690,6 +2771,17 @@ module pbuf_tb;
     threshold_case(classes - 2, 6, 5, 1, 0);
     threshold_case(classes - 1, 5, 6, 0, 0);
     release_port(0);
+    wait_idle(500);
+
+    // First cells after a pick, with the count at and over the threshold
+    for (int p = 0; p < PORTS; p++)
+      block_port(p, 0);
+    for (int q = 0; q < queues; q++) begin
+      threshold_after_pick(q, 3, 3);
+      threshold_after_pick(q, 4, 3);
+    end
+    for (int p = 0; p < PORTS; p++)
+      release_port(p);
     wait_idle(500);
     check_no_loss();
     sweep_registers();
@@ -2887,6 +2979,23 @@ module pbuf_tb;
     list_push(FORCE_LIST + 2, cycle + 6);
     wait_cycles(10);
     expect_read(ADDR_ERR_EGRESS_CREDIT, egress_errors + 2, RESP_OKAY, "egress credit pulses beyond 16");
+
+    // A pulse into a full counter in the cycle of a pick of that port is no
+    // error. The credit of the picked cell is then one too many when it
+    // comes back.
+    wait_idle(200);
+    mark = pick_cycle_for(int'(turn), cycle + 6);
+    void'(order_cell(2, 1, 1, 1, cycle + 4, 0));
+    list_push(FORCE_LIST + 2, mark - 1);
+    egress_hold[2] = 1;
+    wait_until_cycle(mark);
+    if (pick_queue_d1 != 2 * classes + 1)
+      fail($sformatf("bench: queue %0d picked in cycle %0d, planned queue %0d", pick_queue_d1, mark, 2 * classes + 1));
+    force_quiet_until = mark + 40;
+    expect_read(ADDR_ERR_EGRESS_CREDIT, egress_errors + 2, RESP_OKAY, "egress credit pulse in the cycle of a pick");
+    egress_hold[2] = 0;
+    wait_idle(200);
+    expect_read(ADDR_ERR_EGRESS_CREDIT, egress_errors + 3, RESP_OKAY, "credit of a cell picked against a pulse");
     mark = out_port_total[2];
     egress_hold[2] = 1;
     for (int i = 0; i < 20; i++)
@@ -3127,11 +3236,250 @@ module pbuf_tb;
     wait_cycles(6);
   endtask
 
+  // -------------------------------------------------------------------------
+  // Successor prefetch
+  // -------------------------------------------------------------------------
+
+  int prefetch_gaps;
+
+  // A filler of port 3 moves the turn bit to the wanted half
+  task automatic set_turn_to(int half);
+    wait_settled();
+    if (int'(turn) != half) begin
+      void'(order_cell(3, 0, 1, 1, 0, 0));
+      wait_settled();
+    end
+  endtask
+
+  // Takes the credits that a port still holds, so that its picks follow
+  // the planned releases
+  task automatic drain_credits(int port);
+    int guard;
+    guard = 0;
+    wait_settled();
+    while ((egress_count[port] > 0 || eg_reg[port] || eg_credit[port] || list_size(RELEASE_LIST + port) > 0)
+           && guard < 20) begin
+      void'(order_cell(port, 0, 1, 1, 0, 0));
+      wait_settled();
+      wait_cycles(6);
+      guard++;
+    end
+    if (guard == 20)
+      fail($sformatf("bench: port %0d keeps its egress credits", port));
+  endtask
+
+  task automatic place_cell(int q, int half, int store, bit first, bit last, output int id);
+    set_turn_to(half);
+    id = order_cell(q / classes, q % classes, first, last, 0, 0);
+    wait_settled();
+    if (cells_in(q) == 0)
+      fail($sformatf("bench: cell of queue %0d was not stored", q));
+    else if (int'(cell_at(q, cells_in(q) - 1).store) != store)
+      fail($sformatf("bench: cell of queue %0d went to store %0d, planned %0d", q,
+                     cell_at(q, cells_in(q) - 1).store, store));
+  endtask
+
+  // The departures of two cells must be exactly gap cycles apart
+  task automatic expect_gap(int first_id, int second_id, int gap, string what);
+    int first_tag;
+    int second_tag;
+    int seen;
+    first_tag  = order_tag[first_id];
+    second_tag = order_tag[second_id];
+    seen       = -1;
+    if (out_cycle.exists(first_tag) && out_cycle.exists(second_tag))
+      seen = out_cycle[second_tag] - out_cycle[first_tag];
+    if (seen != gap)
+      fail($sformatf("%s: cells with tags %0d and %0d left %0d cycles apart, expected %0d (interface 5.1)",
+                     what, first_tag, second_tag, seen, gap));
+    else if (gap == 2)
+      prefetch_gaps++;
+  endtask
+
+  // One, two or three cells of one queue in one half, as single cells or
+  // as one packet, with a credit for each from the cycle before the pick
+  task automatic prefetch_lengths(int count, int half, bit packet);
+    int q;
+    int pick;
+    int ids [3];
+    q = classes - 1;
+    drain_credits(0);
+    for (int i = 0; i < count; i++)
+      place_cell(q, half, half, !packet || i == 0, !packet || i == count - 1, ids[i]);
+    pick = pick_cycle_for(half, cycle + 4);
+    for (int i = 0; i < count; i++)
+      list_push(RELEASE_LIST + 0, pick - 1 + i);
+    wait_until_cycle(pick + 2 * count + 8);
+    for (int i = 1; i < count; i++)
+      expect_gap(ids[i - 1], ids[i], 2, $sformatf("queue of %0d cells in half %0d", count, half));
+  endtask
+
+  // The second and third cells in the other half leave from P+3
+  task automatic prefetch_other_half(int half);
+    int q;
+    int pick;
+    int ids [3];
+    q = classes - 1;
+    drain_credits(0);
+    place_cell(q, half, half, 1, 1, ids[0]);
+    place_cell(q, !half, !half, 1, 1, ids[1]);
+    place_cell(q, !half, !half, 1, 1, ids[2]);
+    pick = pick_cycle_for(half, cycle + 4);
+    for (int i = 0; i < 3; i++)
+      list_push(RELEASE_LIST + 0, pick - 1 + i);
+    wait_until_cycle(pick + 14);
+    expect_gap(ids[0], ids[1], 3, "second cell in the other half");
+    expect_gap(ids[1], ids[2], 2, "third cell behind it");
+  endtask
+
+  // The only cell is picked in P while a cell of the same queue is in A1,
+  // so the new cell becomes the head in R1 with its own start flag
+  task automatic prefetch_pending(int half, int variant);
+    int q;
+    int pick;
+    int first_id;
+    int next_id;
+    q = classes - 1;
+    drain_credits(0);
+    place_cell(q, half, half, 1, variant == 0, first_id);
+    set_turn_to(half);
+    pick = pick_cycle_for(half, cycle + 4);
+    list_push(RELEASE_LIST + 0, pick - 1);
+    list_push(RELEASE_LIST + 0, pick);
+    next_id = order_cell(0, q % classes, variant != 1, 1, pick - 1, 0);
+    wait_until_cycle(pick + 12);
+    expect_gap(first_id, next_id, 2, $sformatf("arrival in the pick cycle of the only cell, variant %0d", variant));
+  endtask
+
+  // Two cells A and B in one half, A picked in P, and C for the same half in
+  // A1 = P+k: linked before the refill's read (k = 0), bypassed while the
+  // head moves (1) or in R2 (2), or after the queue ran empty (3). With late
+  // credits B stays, so C is bypassed into a head's empty successor.
+  task automatic prefetch_arrival(int half, int k, bit late);
+    int q;
+    int pick;
+    int ids [3];
+    q = classes - 1;
+    drain_credits(0);
+    place_cell(q, half, half, 1, 1, ids[0]);
+    place_cell(q, half, half, 1, 1, ids[1]);
+    set_turn_to(half);
+    pick = pick_cycle_for(half, cycle + 4);
+    list_push(RELEASE_LIST + 0, pick - 1);
+    list_push(RELEASE_LIST + 0, late ? pick + 11 : pick);
+    list_push(RELEASE_LIST + 0, late ? pick + 12 : pick + 1);
+    ids[2] = order_cell(0, q % classes, 1, 1, pick + k - 1, 0);
+    wait_until_cycle(pick + 26);
+    if (late) begin
+      expect_gap(ids[1], ids[2], 2, $sformatf("arrival at P+%0d to the successor of a waiting head", k));
+    end else begin
+      expect_gap(ids[0], ids[1], 2, $sformatf("second cell with an arrival at P+%0d", k));
+      expect_gap(ids[1], ids[2], 2, $sformatf("arrival at P+%0d to the successor", k));
+    end
+  endtask
+
+  // Ports 0 and 1 alternate, so a pick falls in every cycle of each refill
+  task automatic prefetch_every_cycle(int half);
+    int pick;
+    int ids [6];
+    drain_credits(0);
+    drain_credits(1);
+    set_turn_to(half);
+    for (int i = 0; i < 6; i++)
+      ids[i] = order_cell(i % 2, classes - 1, 1, 1, 0, 0);
+    wait_settled();
+    pick = pick_cycle_for(half, cycle + 4);
+    for (int i = 0; i < 3; i++) begin
+      list_push(RELEASE_LIST + 0, pick - 1 + i);
+      list_push(RELEASE_LIST + 1, pick + i);
+    end
+    wait_until_cycle(pick + 16);
+    for (int i = 1; i < 6; i++)
+      expect_gap(ids[i - 1], ids[i], 1, "picks of ports 0 and 1 in turn");
+    for (int i = 2; i < 6; i++)
+      expect_gap(ids[i - 2], ids[i], 2, "picks of ports 0 and 1 in turn");
+  endtask
+
+  // Half 0 full with cells of port 2, whose egress credits are held, so that
+  // every cell with the turn on half 0 goes to the overflow store
+  task automatic fill_half_zero();
+    wait_queues_empty(500);
+    block_port(2, 0);
+    wait_settled();
+    for (int i = 0; i < 2 * HALF_CELLS; i++)
+      if ((i % 2 == 0) == (turn == 0))
+        void'(order_cell(2, 1, 1, 1, 0, 0));
+      else
+        void'(order_cell(3, 0, 1, 1, 0, 0));
+    wait_settled();
+    wait_cycles(20);
+    if (free_count[0] != 0 || free_count[2] != OVF_CELLS)
+      fail($sformatf("bench: free counts %0d/%0d/%0d after filling half 0", free_count[0], free_count[1],
+                     free_count[2]));
+  endtask
+
+  // Overflow heads: three overflow cells back to back, then a half head A
+  // with an overflow successor S whose link entry is written by C in A1 = P
+  // and read by the refill in P+1, one edge before its flop holds it
+  task automatic prefetch_overflow(bit next_in_overflow);
+    int q;
+    int pick;
+    int ids [3];
+    q = classes - 1;
+    drain_credits(0);
+    for (int i = 0; i < 3; i++)
+      place_cell(q, 0, STORE_OVERFLOW, 1, 1, ids[i]);
+    pick = cycle + 4;
+    for (int i = 0; i < 3; i++)
+      list_push(RELEASE_LIST + 0, pick - 1 + i);
+    wait_until_cycle(pick + 14);
+    expect_gap(ids[0], ids[1], 2, "overflow heads back to back");
+    expect_gap(ids[1], ids[2], 2, "overflow heads back to back");
+
+    place_cell(q, 1, 1, 1, 1, ids[0]);
+    place_cell(q, 0, STORE_OVERFLOW, 1, 1, ids[1]);
+    set_turn_to(next_in_overflow ? 0 : 1);
+    pick = pick_cycle_for(1, cycle + 4);
+    for (int i = 0; i < 3; i++)
+      list_push(RELEASE_LIST + 0, pick - 1 + i);
+    ids[2] = order_cell(0, q % classes, 1, 1, pick - 1, 0);
+    wait_until_cycle(pick + 14);
+    expect_gap(ids[0], ids[1], 2, "overflow successor of a half head");
+    expect_gap(ids[1], ids[2], 2, "successor refilled from a forwarded overflow entry");
+  endtask
+
+  task automatic prefetch_cases();
+    prefetch_gaps = 0;
+    block_port(1, 0);
+    for (int half = 0; half < 2; half++) begin
+      for (int count = 1; count <= 3; count++) begin
+        prefetch_lengths(count, half, 0);
+        prefetch_lengths(count, half, 1);
+      end
+      prefetch_other_half(half);
+      for (int variant = 0; variant < 3; variant++)
+        prefetch_pending(half, variant);
+      for (int k = 0; k < 4; k++) begin
+        prefetch_arrival(half, k, 0);
+        prefetch_arrival(half, k, 1);
+      end
+      prefetch_every_cycle(half);
+    end
+    release_port(1);
+
+    fill_half_zero();
+    prefetch_overflow(0);
+    prefetch_overflow(1);
+    release_port(2);
+    wait_queues_empty(3000);
+    require(prefetch_gaps >= 60, $sformatf("queues picked again in P+2 (%0d seen)", prefetch_gaps));
+  endtask
+
   task automatic test_hazards();
     int    pick;
     int    high_class;
     cell_t head;
-    start_run(12000);
+    start_run(16000);
     high_class     = classes - 2;
     egress_delay   = 4;
     crossbar_delay = 1;
@@ -3184,6 +3532,10 @@ module pbuf_tb;
     void'(order_cell(0, 5, 1, 1, pick + 5, 0));
     wait_until_cycle(pick + 12);
     release_until_empty(0);
+
+    // Successor prefetch
+    wait_queues_empty(200);
+    prefetch_cases();
 
     // Random arrivals around emptying picks, with other ports busy
     packet_min = 1;

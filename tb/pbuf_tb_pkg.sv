@@ -24,9 +24,10 @@ package pbuf_tb_pkg;
 
   // One active class per port: 781.25 Mcell/s against the 937.5 MHz core
   // clock is 0.8333 cells per cycle, so the figure must reach 0.834
-  localparam real ONE_CLASS_TARGET       = 0.834;
-  localparam int  ONE_CLASS_BATCHES      = 20;
-  localparam int  ONE_CLASS_BATCH_CYCLES = 1000;
+  localparam real ONE_CLASS_TARGET        = 0.834;
+  localparam int  ONE_CLASS_BATCHES       = 20;
+  localparam int  ONE_CLASS_BATCH_CYCLES  = 1000;
+  localparam int  ONE_CLASS_WARMUP_CYCLES = 30000;
 
   // Bench storage
   localparam int RING_CELLS   = 2048;
