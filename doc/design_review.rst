@@ -191,7 +191,7 @@ the outcome.
      - With one active class per port, the tile falls below 400 Gb/s
        (0.833 cells per cycle), since a picked queue waits until P+3 and a
        slot then has about two candidates.
-     - serious, open on the bench
+     - serious, closed by the prefetch
      - A successor prefetch in the queue table makes a picked queue
        eligible again in P+2 (specification 4.4). It is built in the
        reference model and the pipeline model, not yet in the RTL. Over
@@ -199,8 +199,11 @@ the outcome.
        gives 0.872 and 0.874 with random arrival ports at crossbar delays
        of 2 and 3, and 0.999 with arrivals in port order at a delay of 3,
        where it gave 0.851 (random ports) and 0.831 (port order, delay 3)
-       without the prefetch. These are the model's figures. The bench has
-       no run of the prefetch, and its figure is still to be entered.
+       without the prefetch. The prefetch is now in the RTL (commit
+       41c38ee), and the bench's one-class run gives 0.8662 and 0.8672
+       with random arrival ports at crossbar delays of 2 and 3, and 1.000
+       with arrivals in port order at both, against 0.8541, 0.8516,
+       0.8540 and 0.7598 on the RTL without it.
      - ``test=one_class`` (20 batches of 1,000 cycles at each crossbar
        delay), goal ``bench_one_class_cells_per_cycle``,
        ``scripts/model_throughput.py``
@@ -262,8 +265,10 @@ the fix and the coverage. The bench has no test of the prefetch yet.
        and ``head_sop`` in R1.
      - ``prefetch_emptied_arrival.case`` (single-cell packets, and the
        open packet behind an end flag), ``emptied_queue.case``, planted
-       fault ``model_head_successor_sop.sed`` in ``tests/bad_inputs.sh``.
-       The bench does not cover it yet.
+       fault ``model_head_successor_sop.sed`` in ``tests/bad_inputs.sh``,
+       and ``test=hazards`` (an arrival in the pick cycle of a queue's
+       only cell, in three flag variants). The bench has no case with the
+       first cell dropped for space in that cycle.
    * - 22
      - Interface 5.5 was read as lowering the 0.95 of the requirement to
        0.834, and the one-class figure of 0.872 as a miss of 0.95.
@@ -274,8 +279,8 @@ the fix and the coverage. The bench has no test of the prefetch yet.
        one-class bar, a property of the ping-pong structure (finding 13).
        Interface 5.5 now gives both workloads and both bars in one table.
      - ``test=workload``, ``test=one_class``,
-       ``scripts/model_throughput.py``. The bench does not cover the
-       prefetch yet.
+       ``scripts/model_throughput.py``. With the prefetch the bench gives
+       1.000 (``test=workload``) and 0.8662 (``test=one_class``).
    * - 23
      - A core reset whose first cycle is R2 of a pick with c >= 2. The
        specification said that the refill is never written, but R2 can
@@ -284,8 +289,8 @@ the fix and the coverage. The bench has no test of the prefetch yet.
      - Specification 4.4 and 6 now say that such a refill can be written
        and has no effect, because the count clears on the same edge, and
        that the free map's reset wins over the release of that R2.
-     - ``prefetch_reset.case`` (resets starting in R1 and in R2). The
-       bench does not cover it yet.
+     - ``prefetch_reset.case`` (resets starting in R1 and in R2) and
+       ``test=core_reset`` (a reset in R1 and in R2 of a refill).
    * - 24
      - The hazard row "head being refilled" and the count column of the
        arrival table suggested a bypass while a refill is in flight, which
@@ -296,15 +301,16 @@ the fix and the coverage. The bench has no test of the prefetch yet.
        only an arrival in P or before, with a count of two at the start
        of P+1, is refilled.
      - ``prefetch_bypass.case`` (arrivals 0 to 3 cycles after the pick),
-       the model's check that a refill and a bypass never meet. The bench
-       does not cover it yet.
+       the model's check that a refill and a bypass never meet, and
+       ``test=hazards`` (arrivals 0 to 3 cycles after the pick of a
+       two-cell queue).
    * - 25
      - Ready bits "computed at the end of every other cycle" can be read
        as alternate cycles.
      - wording
      - Now "every cycle except the pick cycle" (specification 4.3).
-     - ``selector.case``, ``prefetch_lengths.case`` (picks again in P+2).
-       The bench does not cover it yet.
+     - ``selector.case``, ``prefetch_lengths.case`` (picks again in P+2),
+       and the 60 gap checks of ``test=hazards``.
    * - 26
      - The three-cell table shows ``successor`` B at P+2, so a queue of two
        cells is not the same from P+2 on, as the text said.
@@ -312,8 +318,8 @@ the fix and the coverage. The bench has no test of the prefetch yet.
      - The text now says that a queue of two cells gives the same work
        from P+2 and the same registers from P+3, since its successor
        already names its second cell at P+2.
-     - ``prefetch_lengths.case`` (queues of three, two and one cells). The
-       bench does not cover it yet.
+     - ``prefetch_lengths.case`` (queues of three, two and one cells) and
+       ``test=hazards`` (the same queues in each half).
    * - 27
      - The port-order figure at a crossbar delay of 2 comes from a run
        whose queues run empty, so it is not the backlogged workload of

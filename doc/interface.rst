@@ -305,7 +305,8 @@ Workload                    Traffic                                      Cells p
 ==========================  ===========================================  ==========
 Sustained                   every queue of every port backlogged         >= 0.95
 One active class per port   one backlogged queue per port, single-cell   >= 0.834
-                            packets, arrival ports drawn at random
+                            packets, arrival ports drawn at random or
+                            taken in port order (cycle modulo 4)
 ==========================  ===========================================  ==========
 
 The sustained workload is the requirement's, and its bar of 0.95 applies
@@ -313,7 +314,8 @@ in full. The one-class bar is a separate property of the ping-pong
 structure and does not replace it. Every read slot is tied to one half,
 and with a single active queue per port a slot finds no head in its half
 more often, so the one-class bar is set at the line rate of four 100GbE
-ports, 781.25 Mcell/s at 937.5 MHz.
+ports, 781.25 Mcell/s at 937.5 MHz. The bar holds for each arrival order
+at each delay, and the lowest of the four is the figure.
 
 6 Registers
 ===========

@@ -110,8 +110,32 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at commit `1bca2ff`, and the RTL of every later commit is identical to it. A later RTL change needs a reason
-from a report, a review or a failing test, and is recorded with it.
+The RTL was frozen at commit `1bca2ff`. It has changed once since, in
+commit `41c38ee`, and the RTL of every later commit is identical to that
+one. The change has two parts, made together because both touch the
+selector and the queue table:
+
+- A successor prefetch. Each queue keeps its head's successor in the
+  queue table, so that a picked queue can be picked again in P+2 instead
+  of P+3. The reason is finding 18 of the design review: with one active
+  class per port, arrivals in port order gave 0.831 cells per cycle in
+  the reference model, below the 0.834 that 400 Gb/s needs. The
+  specification, the interface, the reference model and the Murphi model
+  were changed first, and a reading of the changed documents by concrete
+  cases gave findings 21 to 27, all settled in the documents and the model
+  cases before the RTL was written.
+- A restructured selector loop (runs [place_04](runs/place_04.rst) and
+  [place_05](runs/place_05.rst)). The selector loop report of route_02
+  gave 78.4 ps of setup slack against the 150 ps that the ECO needs. The
+  pick is now registered and taken off the count one cycle later, the
+  overflow term is prepared for both turns, and the macro enables get
+  registered pick copies of their own.
+
+The trace compare against the reference model passes over the workload
+and one-class runs (4,744 and 204,769 cycles), and the bench passes 12 of
+12 runs with 100% line and branch coverage and every mutant killed.
+A further RTL change needs a reason from a report, a review or a failing
+test, and is recorded here with it.
 
 ## Use
 
