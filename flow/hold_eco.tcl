@@ -1,5 +1,5 @@
 # ===========================================================================
-# hold_eco.tcl -- hold repair on the routed block
+# hold_eco.tcl -- setup and hold repair on the routed block
 # ===========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -28,11 +28,78 @@ proc hold_paths { } {
             -endpoint_path_count 1 -slack_max 0.0]
 }
 
-puts "Routed, before the hold repair"
+proc setup_paths { } {
+  return [find_timing_paths -path_delay max -corner ss -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 0.0]
+}
+
+proc read_wires { } {
+  global build
+  read_spef -corner ss $build/5_3_extracted.spef
+  read_spef -corner ff $build/5_3_extracted.spef
+}
+
+puts "Routed, before the repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set before [llength [hold_paths]]
 puts "Hold: $before endpoints below zero at FF"
+puts "Setup: [llength [setup_paths]] endpoints below zero at SS"
+
+# Setup repair by threshold swap
+# A regular or low threshold gate on a failing path at SS is swapped for
+# its faster twin of the same footprint, and kept only while the hold
+# slack through it stays above 5 ps at FF. In route_03 one path from
+# reg_clk into the counters' read data missed by 6.1 ps after routing.
+set faster {}
+for { set round 0 } { $round < 4 } { incr round } {
+  set paths [setup_paths]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  set candidates {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set inst   [get_cells -of_objects [get_property $point pin]]
+      set name   [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      if { [dict exists $faster $name] || [regexp {^(SDF|DFF|DHL|DLL|ICG|fake)} $master] } {
+        continue
+      }
+      if { [regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour] } {
+        dict set candidates $name [list $master [expr { $flavour eq "R" ? "${stem}L" : "${stem}SL" }]]
+      }
+    }
+  }
+  dict for {name masters} $candidates {
+    replace_cell [get_cells $name] [lindex $masters 1]
+  }
+  read_wires
+  set changed 0
+  set undone 0
+  dict for {name masters} $candidates {
+    lassign $masters master target
+    set inst [get_cells $name]
+    if { [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_min] < 5.0 } {
+      replace_cell $inst $master
+      incr undone
+      continue
+    }
+    dict set faster $name "$master $target"
+    incr changed
+  }
+  if { $undone > 0 } {
+    read_wires
+  }
+  puts "Setup: round $round swapped $changed cells, $undone undone for hold"
+  if { $changed == 0 } {
+    break
+  }
+}
+dict for {name change} $faster {
+  puts "Setup: swapped $name $change"
+}
+puts "Setup: [dict size $faster] cells swapped to a faster threshold, [llength [setup_paths]] endpoints below zero at SS"
 
 # Repair by threshold swap
 # A buffer or gate of the low or super-low threshold on a short path is
@@ -69,8 +136,7 @@ for { set round 0 } { $round < 4 } { incr round } {
   dict for {name masters} $candidates {
     replace_cell [get_cells $name] [lindex $masters 1]
   }
-  read_spef -corner ss $build/5_3_extracted.spef
-  read_spef -corner ff $build/5_3_extracted.spef
+  read_wires
   set changed 0
   set undone 0
   dict for {name masters} $candidates {
@@ -85,8 +151,7 @@ for { set round 0 } { $round < 4 } { incr round } {
     incr changed
   }
   if { $undone > 0 } {
-    read_spef -corner ss $build/5_3_extracted.spef
-    read_spef -corner ff $build/5_3_extracted.spef
+    read_wires
     incr kept_back $undone
   }
   puts "Hold: round $round swapped $changed cells"
@@ -100,9 +165,10 @@ puts "Hold: [dict size $swapped] cells swapped to a slower threshold, $kept_back
 dict for {name change} $swapped {
   puts "Hold: swapped $name $change"
 }
-puts "Routed, after the hold repair"
+puts "Routed, after the repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "Hold: $after endpoints below zero at FF"
+puts "Setup: [llength [setup_paths]] endpoints below zero at SS"
 
 write_db $build/5_3_hold.odb
