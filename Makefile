@@ -76,8 +76,11 @@ ci test:
 # held to the targets that the command does not measure.
 SIGNOFF_OUT := build/signoff/pbuf
 
+# SIGNOFF_ARGS=--record appends the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS :=
+
 signoff: gds sources views
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 | tee build/signoff.log; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) | tee build/signoff.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff.log; echo $$? > build/signoff.status
 	$(MAKE) -k own-checks
 	@test "$$(cat build/signoff.status)" = 0 || { echo "signoff: the command did not pass"; exit 1; }
