@@ -40,7 +40,7 @@ $(BUILD)/stamps/droute: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/detail_route.tcl
 
 $(BUILD)/stamps/hold: FORCE
-	@python3 scripts/stamp.py $@ flow/setup.tcl flow/hold_eco.tcl constraints/func.sdc
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/hold_eco.tcl flow/hold_apply.tcl constraints/func.sdc
 
 $(BUILD)/stamps/finish: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/finish.tcl flow/picture_routed.py

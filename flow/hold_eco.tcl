@@ -171,4 +171,16 @@ report_worst_slack -min -digits 1
 puts "Hold: $after endpoints below zero at FF"
 puts "Setup: [llength [setup_paths]] endpoints below zero at SS"
 
-write_db $build/5_3_hold.odb
+# Swaps for the routed database
+# The extraction rewrites the wires of the session's database, and a GDS
+# streamed from it lost M2 ends at thousands of vias. The swaps are
+# therefore written as commands, which flow/hold_apply.tcl applies to the
+# routed database as detailed route left it.
+set swaps [open $build/5_3_swaps.tcl w]
+dict for {name change} $faster {
+  puts $swaps [list replace_cell $name [lindex $change 1]]
+}
+dict for {name change} $swapped {
+  puts $swaps [list replace_cell $name [lindex $change 1]]
+}
+close $swaps

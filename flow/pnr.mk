@@ -88,6 +88,8 @@ $(PNR_BUILD)/5_2_route.odb: $(PNR_BUILD)/5_1_grt.odb $(PNR_BUILD)/stamps/droute
 $(PNR_BUILD)/5_3_hold.odb: $(PNR_BUILD)/5_2_route.odb $(PNR_BUILD)/stamps/hold
 	$(OPENROAD) -no_init -exit flow/hold_eco.tcl > $(PNR_BUILD)/logs/5_3_hold.log 2>&1 \
 	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/5_3_hold.log | tail -20; rm -f $@; exit 1; }
+	$(OPENROAD) -no_init -exit flow/hold_apply.tcl > $(PNR_BUILD)/logs/5_3_apply.log 2>&1 \
+	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/5_3_apply.log | tail -20; rm -f $@; exit 1; }
 	test -f $@
 
 $(PNR_BUILD)/6_final.odb: $(PNR_BUILD)/5_3_hold.odb $(PNR_BUILD)/stamps/finish
