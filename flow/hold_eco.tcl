@@ -46,12 +46,47 @@ set before [llength [hold_paths]]
 puts "Hold: $before endpoints below zero at FF"
 puts "Setup: [llength [setup_paths]] endpoints below zero at SS"
 
+# Slew repair by threshold swap
+# The driver of a pin over its slew limit is swapped for its faster twin.
+# In route_03 one read port flop's data pin had 332.8 ps at SS against
+# 320 ps after routing.
+set faster {}
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+foreach line [split $slew_report "\n"] {
+  if { ![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin_name slack] } {
+    continue
+  }
+  set pin [sta::find_pin $pin_name]
+  if { $pin eq "NULL" || $pin eq "" } {
+    puts "Error: slew report names no pin: $line"
+    exit 1
+  }
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst   [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if { [regexp {^(SDF|DFF|DHL|DLL|ICG|fake)} $master] } {
+      continue
+    }
+    if { [regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour] } {
+      set target [expr { $flavour eq "R" ? "${stem}L" : "${stem}SL" }]
+      replace_cell $inst $target
+      dict set faster [get_full_name $inst] "$master $target"
+      puts "Slew: $pin_name at $slack ps, driver [get_full_name $inst] swapped to $target"
+    }
+  }
+}
+if { [dict size $faster] > 0 } {
+  read_wires
+}
+
 # Setup repair by threshold swap
 # A regular or low threshold gate on a failing path at SS is swapped for
 # its faster twin of the same footprint, and kept only while the hold
 # slack through it stays above 5 ps at FF. In route_03 one path from
 # reg_clk into the counters' read data missed by 6.1 ps after routing.
-set faster {}
 for { set round 0 } { $round < 4 } { incr round } {
   set paths [setup_paths]
   if { [llength $paths] == 0 } {
