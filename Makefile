@@ -50,6 +50,7 @@ SYNTH_RTL := $(RTL)
 include flow/synth.mk
 include flow/pnr.mk
 include flow/views.mk
+include flow/eco.mk
 include model/model.mk
 
 # Function

@@ -486,3 +486,57 @@ A read and a write of one register are in progress          As section 6.1 gives
 A first cell arrives in the cycle that the queue's only     The picked cell keeps its end flag (5.2); the new
 cell is picked                                              cell is the head.
 ==========================================================  ====================================================
+
+9 Revision pbuf_eco
+===================
+
+Revision ``pbuf_eco`` drains an incast burst from the overflow store
+before arrivals stall. It differs from the base revision in the pick rule
+of section 5.1 alone, and everything else in this document holds for both
+revisions.
+
+9.1 Crowded overflow store
+--------------------------
+
+The overflow store is crowded in cycle P when its registered free count
+(``FREE_OVERFLOW``) at the start of cycle P-1 is below 16, that is, when
+it held more than 48 of its 64 cells at that time. The core reset clears
+the crowded state together with the stored cells.
+
+9.2 Pick rule
+-------------
+
+Eligibility (section 5.1, rules 1 to 4) and the choice of the highest
+class are unchanged. In a crowded cycle, if an eligible queue of the
+winning class has its head in the overflow store, the queues of that
+class whose heads are in a half do not take part, and the round-robin
+pointer decides among the overflow heads alone. In any other cycle the
+pointer decides among all eligible queues of the class, as in the base
+revision. The pointer moves after each pick as section 5.1 gives.
+
+9.3 Boundary cases
+------------------
+
+The outcomes at the threshold and where a change of the count meets a
+pick are given in the following table. The free count changes as section
+6.2 gives: it falls at the end of A1 of a cell placed in the overflow
+store and rises at the end of P+2 of an overflow cell picked in P.
+
+==========================================================  ====================================================
+Case                                                        Outcome
+==========================================================  ====================================================
+48 cells held (free count 16) at the start of P-1           P is not crowded. The pointer decides between
+                                                            overflow and half heads of the winning class.
+49 cells held (free count 15) at the start of P-1           P is crowded. An eligible overflow head of the
+                                                            winning class is picked before its half heads.
+A cell reaches the overflow store with A1 in cycle X and    The picks of X and X+1 are not crowded, and the
+the count rises from 48 to 49 at the end of X               pick of X+2 is the first crowded one.
+An overflow cell picked in P brings the count from 49 to    The picks up to P+3 are crowded, and P+4 is the
+48 at the end of P+2                                        first that is not.
+The count crosses 48 in the pick cycle P itself             The pick of P uses the count at the start of P-1,
+                                                            so the change acts from P+2.
+An overflow head is not eligible in a crowded cycle (rule   It hides no half head: the pointer decides among
+2 of section 5.1, or any other rule)                        the eligible half heads as in the base revision.
+The crowded state and the only eligible queue of the        That queue is picked, whatever the store of its
+winning class meet                                          head.
+==========================================================  ====================================================

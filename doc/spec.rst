@@ -180,8 +180,10 @@ picked port, the round-robin pointer, the phase, the turn bit, the input
 register's valid bit, the free counts, and the egress credits with their
 registered pulses. Eligibility is computed per queue, the highest
 eligible class is found, and the round-robin choice among at most three
-ports is made within it. The ECO adds a key bit below the class (overflow
-head over half head) inside the same structure, one level deeper.
+ports is made within it. In revision ``pbuf_eco`` (section 11) a crowded
+overflow store hides the half heads of every class that has an eligible
+overflow head, ahead of eligibility, so the class search and the round
+robin stay as they are.
 
 The pick in cycle P changes the picked queue's count, ready bits, pick
 history and head pending bit, the last port, the pointer and the egress
@@ -613,3 +615,112 @@ of 341 flops on ``reg_clk``, so a load takes 573 shift cycles, 5.73 us at
 100 MHz. SDFHx1 has only an inverted output, so every stage inverts.
 ``scan_en`` reaches its 8,940 loads through a buffer tree of three levels
 built by location.
+
+11 Revision pbuf_eco
+====================
+
+Revision ``pbuf_eco`` lets the cells of a crowded overflow store win the
+read slot over cells of the same class in either half, so that an incast
+burst drains from the overflow store before arrivals stall. The rule is
+specified in section 9 of *Efate-PBUF interface*. The base revision ships
+without it, and both revisions are built from one checkout.
+
+11.1 Logic
+----------
+
+The change lies in the pair selector. The crowded flag is a new register
+of the selector, loaded every cycle from the registered free count of the
+overflow store and cleared by the selector's copy of the core reset. It is
+set when fewer than 16 cells are free. Because it reads the registered
+count, no term of the write port enters the selector loop, and the flag
+follows the count one cycle later.
+
+For each class, the selector forms the OR over the four ports of the
+overflow heads that are ready and whose port term is set. While the flag
+is set and the overflow store is free for the registered turn, that OR
+hides the half heads of the class before eligibility is formed, so only
+its overflow heads reach the round robin. The overflow free term is the
+same for every port, so it is left out of the OR and taken at the last
+gate in front of eligibility, because it follows the turn register late
+in the cycle. A queue's head lies in one store, so the class search, the
+round robin and the pointer are those of the base revision, and a class
+keeps an eligible queue whenever it had one. In the synthesized netlist
+the change is the register and a cone of 82 gates.
+
+11.2 Sources
+------------
+
+The frozen RTL, model and bench stay as they are. The change is kept as
+three patches in eco/ (RTL, reference model, bench), which ``make
+eco-rtl`` applies to a copy in build/eco/src. The bench patch gives the
+bench's own prediction the same rule and adds an incast sequence to the
+``overflow`` run, since the bench already has the twelve runs that
+sign-off allows. In that sequence, ports 1 and 3 hold half heads of one
+class, ports 0 and 2 send a burst of the same class into the overflow
+store once both halves are full, and all four drain together. The burst
+comes from two ports because the port rule keeps a single burst port out
+of the cycle after each of its picks, which is the cycle in which the
+flag still stands after the count has fallen. The sequence runs three
+times (class 5 with the store full, class 4 with 6 cells free, class 5
+with 12 free) and requires an overflow head to win its class while the
+flag is set (also at exactly 49 cells), a half head to win over an
+eligible overflow head of its class at 48 cells or fewer (also at exactly
+48), and an overflow head to win in the cycle after the count falls to
+48.
+
+11.3 Physical change
+--------------------
+
+The ECO is a script on the base's routed database (flow/eco.tcl, then
+flow/eco_route.tcl), not a rebuild. Macros, the clock tree, the pins and
+the outline are kept, and no cell of the base is moved or removed.
+
+The functional patch comes from the synthesized patched RTL
+(scripts/eco_cone.py). The base selector is mapped flat, and its pick
+terms reach the queue table without passing through any one named net,
+so the patch is cut at the outputs of the 24 ``ready_half`` registers of
+the queue table, which feed nothing but the selector's eligibility. The
+cone of each ``half_ready`` net in the patched netlist is taken back to
+register outputs and named nets of the base and to the new register,
+mapped again for delay on its own (flow/eco_map.tcl) because it lies in
+the selector loop, and added to the database. The loads of each
+``ready_half`` register then move to the new logic, which drives them
+with the masked value in the register's polarity. Strings of
+buffers and inverters after the register are followed to their ends. A
+string that reaches only the scan successor (hold buffers, in this
+design) stays on the register, and where one cell feeds both functional
+loads and the scan successor, the scan successor gets a copy of that cell
+on the register's output. No gate of the base loses its function, so
+none is swept.
+
+The new cells are placed in the room that placement kept beside the
+selector, except those that drive cells of the base, which start beside
+their loads. Only new cells are legalized, with every other cell locked.
+Register outputs that feed four new cells or more get a buffer for them.
+The new register takes the clock leaf, the scan enable net and the chain
+position of the nearest selector register, so its chain grows by one
+flop, and the chain report of the ECO build says so. Nets whose pins
+changed lose their wires and are routed again by global and detailed
+route, and fill is placed again. A detailed route that stops on a pin
+without access point (DRT-1231) is run again with that pin's net
+unrouted as well.
+
+11.4 Verification
+-----------------
+
+The ECO revision is judged by ``signoff run signoff/pbuf_eco.toml``, with
+the limits of the base revision, its own [frozen] table and a goal of at
+most 300 cells added or moved. Its bench, coverage and mutants run on the
+patched sources, the trace compare runs the patched model against the
+patched RTL (``make eco-trace``), and the reset simulation runs on the
+patched RTL (``make eco-reset``). The patched bench fails on the base
+RTL, in the ``workload``, ``one_class``, ``overflow`` and ``protocol``
+runs. The own checks of the base revision run on the ECO build too: the
+scan shift check reads the chain report that the ECO writes, in which
+chain 8 holds 594 flops, as many as the longest chains of the base, so a
+load still takes 594 shift cycles.
+
+The added term lies in front of eligibility, on the path from the turn
+register. Before detailed routing it leaves the block's worst setup slack
+at SS as it was, and *Run record: incast ECO, revision pbuf_eco* gives
+the figures.

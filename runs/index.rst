@@ -148,3 +148,13 @@ placement and without taps and fillers after routing.
      - --
      - 33,773
      - 54,163 synthesized
+   * - `eco_01 <eco_01.rst>`_
+     - cb05b5a with the eco/ patches
+     - ECO placed and globally routed on the routed base, detailed route stopped (out of memory)
+     - +10.5 (global route)
+     - 0
+     - +9.5
+     - --
+     - --
+     - --
+     - 59 cells added

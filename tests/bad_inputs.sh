@@ -107,6 +107,15 @@ for fault in "FAIL lef.order" "FAIL lib_ss.parse" "FAIL files"; do
     openroad -python -exit scripts/check_views.py --odb "$placed" --views "$work/views" --name pbuf
 done
 
+# ECO cone whose target register the base lacks
+kit_lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+expect_fail eco_cone "is missing" \
+  python3 scripts/eco_cone.py --liberty "$kit_lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
+    "$kit_lib/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz" "$kit_lib/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" \
+    --meta "$work/eco_cone.json" cone --base tests/cases/eco_base.v --base-synth tests/cases/eco_base.v \
+    --patched tests/cases/eco_patched.v --scope 'pair_selector.*' \
+    --targets 'pair_selector.half_ready[*]=queue_table.ready_half[*]_reg' --cone "$work/eco_cone.v"
+
 # Stage stamp with a missing input
 expect_fail stamp "missing input" python3 scripts/stamp.py "$work/stamp" "$work/absent.tcl"
 
