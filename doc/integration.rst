@@ -360,19 +360,16 @@ cell inside every view is ``pbuf`` in both revisions.
 10 Open items
 =============
 
-The block is not signed off. The following misses of run route_02 stand in
-signoff/pending and apply to the delivered views.
+The block is not signed off. Its build of record, run route_03, gives
+SIGNOFF PASS in the whole sign-off run, and its ``make signoff`` built
+the views again and read them back (41 of 41). The figures of sections 3
+to 7 come from the earlier run route_02 unless a section names route_03.
+The following items stay open.
 
-- Hold at FF misses by up to 8.0 ps at six inputs of the overflow macros,
-  in both modes. A hold ECO on the routed database is the next step.
-- The selector loop has 78.4 ps of setup slack at SS against the 150 ps
-  that the ECO revision needs.
-- Two clock pins of the read port's output registers have 91.0 ps of
-  slew at TT against 60 ps.
-- The ``reg_clk`` registers come out 29.9 ps after those of ``core_clk``
-  at SS, against the 15 ps of the clock plan.
-- With one active class per port, some arrival orders give less than
-  0.834 cells per cycle (0.831 in the model).
+- The selector loop has 92.7 ps of setup slack at SS against the 150 ps
+  that the ECO revision needs (run route_03).
+- The ECO revision has not been routed, so it has no GDS and no sign-off
+  run.
 - A first cell dropped for lack of space leaves its packet open, so the
   rest of the packet leaves without its first cell. This happens only
   when the crossbar sends without a credit.

@@ -610,10 +610,10 @@ notes give both.
 Every flop is a scan flop (SDFHx1) from synthesis on, with SE on
 ``scan_en``. Sixteen chains are stitched by placement, ordered in
 horizontal bands, each on one clock, so no lock-up latch is needed. The
-placed design has 15 chains of 572 or 573 flops on ``core_clk`` and one
-of 341 flops on ``reg_clk``, so a load takes 573 shift cycles, 5.73 us at
-100 MHz. SDFHx1 has only an inverted output, so every stage inverts.
-``scan_en`` reaches its 8,940 loads through a buffer tree of three levels
+placed design has 15 chains of 593 or 594 flops on ``core_clk`` and one
+of 341 flops on ``reg_clk`` (run route_03), so a load takes 594 shift
+cycles, 5.94 us at 100 MHz. SDFHx1 has only an inverted output, so every stage inverts.
+``scan_en`` reaches its loads through a buffer tree of three levels
 built by location.
 
 11 Revision pbuf_eco

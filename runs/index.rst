@@ -158,3 +158,13 @@ placement and without taps and fillers after routing.
      - --
      - --
      - 59 cells added
+   * - `route_03 <route_03.rst>`_
+     - 41c38ee to 70ae2ee
+     - detailed route, routed repair, fill, GDS, whole sign-off (PASS)
+     - +10.1
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 8,041
+     - 60,181

@@ -31,9 +31,11 @@ if { [info exists ::env(CLOCK_SPEF_SS)] } {
 }
 
 # Targets of the clock plan
-# Macro clock pins hang on the register tree, so they stay within 5% of
-# the period of the core_clk register mean, the window that sign-off
-# allows port registers. The reg_clk tree is balanced to core_clk.
+# Macro clock pins hang on the register tree 25 ps ahead of the
+# core_clk register mean, as the clock plan sets, and stay within 5% of
+# the period of that point, the window that sign-off allows port
+# registers. The reg_clk tree is balanced to core_clk.
+set macro_lead     25.0
 set macro_window   53.3
 set balance_window 15.0
 
@@ -116,9 +118,9 @@ foreach corner {ss ff} {
   set core_mean [expr { [dict get $means $corner core_clk registers] * $scale }]
   set reg_mean  [expr { [dict get $means $corner reg_clk registers] * $scale }]
   foreach value [dict get $by_kind "core_clk macros"] {
-    if { abs($value * $scale - $core_mean) > $macro_window } {
-      puts [format "Miss: a macro clock pin at %.1f ps against the register mean %.1f ps at %s" \
-        [expr { $value * $scale }] $core_mean $corner]
+    if { abs($value * $scale - ($core_mean - $macro_lead)) > $macro_window } {
+      puts [format "Miss: a macro clock pin at %.1f ps against %.1f ps, the register mean %.1f ps less the lead, at %s" \
+        [expr { $value * $scale }] [expr { $core_mean - $macro_lead }] $core_mean $corner]
       incr failures
     }
   }
