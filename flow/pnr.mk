@@ -79,8 +79,12 @@ $(PNR_BUILD)/5_1_grt.odb: $(PNR_BUILD)/4_2_cts.odb $(PNR_BUILD)/stamps/route
 	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/5_1_grt.log | tail -20; rm -f $@; exit 1; }
 	test -f $@
 
+# Detailed routing takes about 29 GB. ROUTE_LOCK may name a command that
+# runs it one at a time on a shared machine (flock FILE).
+ROUTE_LOCK ?=
+
 $(PNR_BUILD)/5_2_route.odb: $(PNR_BUILD)/5_1_grt.odb $(PNR_BUILD)/stamps/droute
-	$(OPENROAD) -no_init -exit flow/detail_route.tcl > $(PNR_BUILD)/logs/5_2_route.log 2>&1 \
+	$(ROUTE_LOCK) $(OPENROAD) -no_init -exit flow/detail_route.tcl > $(PNR_BUILD)/logs/5_2_route.log 2>&1 \
 	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/5_2_route.log | tail -20; rm -f $@; exit 1; }
 	test -f $@
 
