@@ -8,7 +8,7 @@ BUILD   := build/pbuf
 CONFIG  := signoff/pbuf.toml
 RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all ci test bench trace model-cases signoff own-checks early clean-flow
+.PHONY: all ci test bench trace model-cases signoff early clean-flow
 
 all: place
 
@@ -73,34 +73,71 @@ ci test:
 	bash scripts/ci.sh
 
 # Whole sign-off
-# The block is rebuilt to GDS, judged by the sign-off command, and then
-# held to the targets that the command does not measure.
+# Both revisions are rebuilt to GDS with their views, each is judged by the
+# sign-off command, and then held to the targets that the command does not
+# measure. The ECO revision is made from the base's routed database.
 SIGNOFF_OUT := build/signoff/pbuf
 
 # SIGNOFF_ARGS=--record appends the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS :=
+SIGNOFF_JOBS := 6
 
-signoff: gds sources views
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) | tee build/signoff.log; \
-	  grep -q '^SIGNOFF PASS' build/signoff.log; echo $$? > build/signoff.status
-	$(MAKE) -k own-checks
-	@test "$$(cat build/signoff.status)" = 0 || { echo "signoff: the command did not pass"; exit 1; }
+# The two sign-off runs go side by side; each writes its verdict's status.
+signoff: gds sources views eco-gds $(ECO_BUILD)/power_sources.toml
+	mkdir -p build
+	{ signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; \
+	  grep -q '^SIGNOFF PASS' build/signoff.log; echo $$? > build/signoff.status; } & \
+	{ signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1; \
+	  grep -q '^SIGNOFF PASS' build/signoff_eco.log; echo $$? > build/signoff_eco.status; } & \
+	wait
+	tail -n 40 build/signoff.log build/signoff_eco.log
+	$(MAKE) -k own-checks eco-checks
+	@test "$$(cat build/signoff.status)" = 0 || { echo "signoff: the command did not pass pbuf"; exit 1; }
+	@test "$$(cat build/signoff_eco.status)" = 0 || { echo "signoff: the command did not pass pbuf_eco"; exit 1; }
 
-# Own checks of the routed block
-# Each report is kept in the build's reports folder, and a failing check
-# fails the target after its report is printed.
-own-checks: $(BUILD)/6_final.odb
-	bash scripts/reset_sim.sh
-	python3 scripts/scan_shift.py $(BUILD)/6_final.odb --chains $(BUILD)/reports/scan_chains.txt --out build/scan_shift_final
-	python3 scripts/cell_report.py $(BUILD)/6_final.v --max-slvt-pct 32 --output $(BUILD)/reports/final_cells.txt
-	CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef \
-	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(BUILD)/reports/clock_report.txt 2>&1; \
-	  status=$$?; grep -v '^\[' $(BUILD)/reports/clock_report.txt; exit $$status
-	LOOP_DB=$(BUILD)/6_final.odb LOOP_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
-	  $(OPENROAD) -no_init -exit scripts/loop_report.tcl > $(BUILD)/reports/loop_report.txt 2>&1; \
-	  status=$$?; grep -v '^\[' $(BUILD)/reports/loop_report.txt; exit $$status
-	$(OPENROAD) -python -exit scripts/check_floorplan.py \
-	  --floorplan $(BUILD)/2_floorplan.odb --placed $(BUILD)/3_2_place.odb
+# Own checks of a routed revision
+# Each check is a target of its own, so that make -k runs every one and a
+# failing check fails the whole after its report is printed.
+# $(1) revision, $(2) build, $(3) sign-off output, $(4) RTL folder,
+# $(5) floorplan database, $(6) placed database, $(7) floorplan options,
+# $(8) output folder, $(9) selector loop reserve in ps
+define own_checks
+.PHONY: $(1)-reset $(1)-scan $(1)-cells $(1)-clock $(1)-loop $(1)-floorplan
+$(1)-checks: $(1)-reset $(1)-scan $(1)-cells $(1)-clock $(1)-loop $(1)-floorplan
+
+$(1)-reset:
+	bash scripts/reset_sim.sh --rtl $(4) --out $(8)/reset_sim
+
+$(1)-scan: $(2)/6_final.odb
+	python3 scripts/scan_shift.py $(2)/6_final.odb --chains $(2)/reports/scan_chains.txt --out $(8)/scan_shift_final
+
+$(1)-cells: $(2)/6_final.odb
+	python3 scripts/cell_report.py $(2)/6_final.v --max-slvt-pct 32 --output $(2)/reports/final_cells.txt
+
+$(1)-clock: $(2)/6_final.odb
+	CLOCK_DB=$(2)/6_final.odb CLOCK_SPEF_SS=$(3)/parasitics/SS.spef CLOCK_SPEF_FF=$(3)/parasitics/FF.spef \
+	  $$(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(2)/reports/clock_report.txt 2>&1; \
+	  status=$$$$?; grep -v '^\[' $(2)/reports/clock_report.txt; exit $$$$status
+
+$(1)-loop: $(2)/6_final.odb
+	LOOP_DB=$(2)/6_final.odb LOOP_SPEF=$(3)/parasitics/SS.spef LOOP_RESERVE=$(9) \
+	  $$(OPENROAD) -no_init -exit scripts/loop_report.tcl > $(2)/reports/loop_report.txt 2>&1; \
+	  status=$$$$?; grep -v '^\[' $(2)/reports/loop_report.txt; exit $$$$status
+
+$(1)-floorplan: $(6)
+	$$(OPENROAD) -python -exit scripts/check_floorplan.py --floorplan $(5) --placed $(6) $(7) \
+	  > $(2)/reports/floorplan_check.txt 2>&1; \
+	  status=$$$$?; grep -v '^\[' $(2)/reports/floorplan_check.txt; exit $$$$status
+endef
+
+.PHONY: own-checks eco-checks
+own-checks: base-checks
+eco-checks: eco-revision-checks
+
+# The base is checked at placement for its floorplan targets, and the ECO,
+# which keeps the base's floorplan, on its final database.
+$(eval $(call own_checks,base,$(BUILD),$(SIGNOFF_OUT),rtl,$(BUILD)/2_floorplan.odb,$(BUILD)/3_2_place.odb,,build,150))
+$(eval $(call own_checks,eco-revision,$(ECO_BUILD),$(ECO_SIGNOFF),$(ECO_SRC)/rtl,$(ECO_BASE)/2_floorplan.odb,$(ECO_BUILD)/6_final.odb,--eco,$(ECO_DIR),0))
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -267,8 +267,11 @@ the fix and the coverage. The bench has no test of the prefetch yet.
        open packet behind an end flag), ``emptied_queue.case``, planted
        fault ``model_head_successor_sop.sed`` in ``tests/bad_inputs.sh``,
        and ``test=hazards`` (an arrival in the pick cycle of a queue's
-       only cell, in three flag variants). The bench has no case with the
-       first cell dropped for space in that cycle.
+       only cell, in three flag variants, and a continuation in that
+       cycle whose first cell was dropped for space, which must leave
+       with ``rd_sop`` low). That case fails on a copy of the RTL whose
+       head pending bit loads ``head_sop`` from ``successor_sop``, which
+       the three flag variants pass.
    * - 22
      - Interface 5.5 was read as lowering the 0.95 of the requirement to
        0.834, and the one-class figure of 0.872 as a miss of 0.95.

@@ -342,20 +342,19 @@ take either without a change to its floorplan. The netlist, GDS,
 parasitics, timing models and written constraints differ. The files and
 targets of each revision are given in the following table.
 
-============  ======================================  =====================================  ============================
-Revision      Sources                                 Make targets                           Sign-off configuration
-============  ======================================  =====================================  ============================
-``pbuf``      rtl/, constraints/, flow/               ``make gds``, ``make views``,          signoff/pbuf.toml
-                                                      ``make signoff``
-``pbuf_eco``  the routed ``pbuf`` database, eco/      ``make eco-rtl``, ``make eco-synth``,  signoff/pbuf_eco.toml
-              patches, flow/eco.tcl                   ``make eco``, ``make eco-gds``,
-                                                      ``make views
-                                                      VIEWS_BUILD=build/pbuf_eco``
-============  ======================================  =====================================  ============================
+============  ======================================  =================================  ============================
+Revision      Sources                                 Make targets                       Sign-off configuration
+============  ======================================  =================================  ============================
+``pbuf``      rtl/, constraints/, flow/               ``make gds``                       signoff/pbuf.toml
+``pbuf_eco``  the routed ``pbuf`` database, eco/      ``make eco-synth``, ``make eco``,  signoff/pbuf_eco.toml
+              patches, flow/eco.tcl                   ``make eco-gds``
+============  ======================================  =================================  ============================
 
-The views of ``pbuf_eco`` are written by the same rules into
-build/pbuf_eco/views, with file names that begin with ``pbuf_eco``. The
-cell inside every view is ``pbuf`` in both revisions.
+``make views`` writes the views of both revisions, those of ``pbuf`` into
+build/pbuf/views and those of ``pbuf_eco`` into build/eco/pbuf/views, with
+file names that begin with the revision's name. The cell inside every view
+is ``pbuf`` in both revisions. ``make signoff`` builds both revisions and
+their views, and runs the sign-off command and the own checks on each.
 
 10 Open items
 =============

@@ -204,7 +204,7 @@
    // Thresholds and packet drops
    // -------------------------------------------------------------------------
  
-@@ -3745,6 +3873,11 @@
+@@ -3842,6 +3970,11 @@
      cov_thr_same           = 0;
      cov_thr_next           = 0;
      cov_rw_same_edge       = 0;
@@ -216,7 +216,7 @@
      core_clear();
      model_live       = 0;
  
-@@ -3776,7 +3909,10 @@
+@@ -3873,7 +4006,10 @@
        "latency":    test_latency();
        "core_reset": test_core_reset();
        "reg_reset":  test_reg_reset();

@@ -11,7 +11,7 @@ ECO_BASE    ?= $(PNR_BUILD)
 ECO_RTL      = $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_SIGNOFF := $(ECO_DIR)/signoff
 
-.PHONY: eco-rtl eco-bench eco-trace eco-function eco-reset eco-synth eco eco-gds eco-checks eco-signoff
+.PHONY: eco-rtl eco-bench eco-trace eco-function eco-reset eco-synth eco eco-gds eco-signoff eco-views
 
 # --------------------------------------------------------------------------
 # Patched sources
@@ -102,9 +102,8 @@ $(ECO_BUILD)/5_1_eco.odb: $(ECO_BUILD)/eco_patch.tcl flow/eco.tcl flow/setup.tcl
 	  || { grep -E '^Error|ERROR' $(ECO_BUILD)/logs/eco.log | tail -20; rm -f $@; exit 1; }
 	test -f $@
 
-# Detailed routing takes about 27 GB. ROUTE_LOCK may name a command that
-# runs it one at a time on a shared machine (flock FILE).
-ROUTE_LOCK     ?=
+# Detailed routing takes about 27 GB, and ROUTE_LOCK (flow/pnr.mk) runs it
+# one route at a time on a shared machine.
 ROUTE_ATTEMPTS ?= 3
 
 # A route that stops on a pin without access point (DRT-1231) is run again
@@ -140,17 +139,8 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
 # --------------------------------------------------------------------------
 
 eco-signoff: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/power_sources.toml
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF) -j 4 | tee $(ECO_DIR)/signoff.log
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF) -j 4 $(SIGNOFF_ARGS) | tee $(ECO_DIR)/signoff.log
 	grep -q '^SIGNOFF PASS' $(ECO_DIR)/signoff.log
 
-eco-checks: $(ECO_BUILD)/6_final.odb
-	bash scripts/reset_sim.sh --rtl $(ECO_SRC)/rtl --out $(ECO_DIR)/reset_sim
-	python3 scripts/scan_shift.py $(ECO_BUILD)/6_final.odb --chains $(ECO_BUILD)/reports/scan_chains.txt \
-	  --out $(ECO_DIR)/scan_shift_final
-	python3 scripts/cell_report.py $(ECO_BUILD)/6_final.v --max-slvt-pct 32 --output $(ECO_BUILD)/reports/final_cells.txt
-	CLOCK_DB=$(ECO_BUILD)/6_final.odb CLOCK_SPEF_SS=$(ECO_SIGNOFF)/parasitics/SS.spef CLOCK_SPEF_FF=$(ECO_SIGNOFF)/parasitics/FF.spef \
-	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(ECO_BUILD)/reports/clock_report.txt 2>&1; \
-	  status=$$?; grep -v '^\[' $(ECO_BUILD)/reports/clock_report.txt; exit $$status
-	LOOP_DB=$(ECO_BUILD)/6_final.odb LOOP_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef \
-	  $(OPENROAD) -no_init -exit scripts/loop_report.tcl > $(ECO_BUILD)/reports/loop_report.txt 2>&1; \
-	  status=$$?; grep -v '^\[' $(ECO_BUILD)/reports/loop_report.txt; exit $$status
+# The own checks of the ECO revision (eco-checks) are those of the base,
+# made from one template in the Makefile.

@@ -18,9 +18,15 @@ VIEW_FILES   := $(VIEW_PREFIX).gds $(VIEW_PREFIX).v $(VIEW_PREFIX).lef \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEW_PREFIX)_$(corner).spef $(VIEW_PREFIX)_$(corner).lib) \
                 $(foreach mode,$(VIEW_MODES),$(VIEW_PREFIX)_$(mode).sdc)
 
-.PHONY: views check-views
+.PHONY: views revision-views check-views
 
-views: $(VIEW_FILES)
+# Views of both revisions: the base's from its build, the ECO revision's
+# from the ECO build, each read back against its own database.
+views:
+	$(MAKE) revision-views
+	$(MAKE) revision-views VIEWS_BUILD=$(ECO_BUILD) VIEWS_NAME=pbuf_eco
+
+revision-views: $(VIEW_FILES)
 	$(MAKE) check-views
 
 check-views:

@@ -436,6 +436,8 @@ def main():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--setup", default="flow/setup.tcl")
     parser.add_argument("--allow-unstitched", action="store_true")
+    parser.add_argument("--eco", action="store_true",
+                        help="the revision has used the ECO room, whose two items are then left out")
     args = parser.parse_args()
 
     report = Report()
@@ -448,7 +450,11 @@ def main():
     check_pins(report, block, tech, args.interface)
     _, boxes = check_macros(report, block, dbu)
     check_keepouts(report, block, dbu, boxes)
-    check_eco_room(report, block, dbu)
+    if args.eco:
+        print("SKIP keepouts.eco_room, keepouts.eco_blockage: the ECO revision has used the room "
+              "that they hold for it")
+    else:
+        check_eco_room(report, block, dbu)
     check_scan(report, block, args.allow_unstitched)
     check_layers(report, block, tech, args.setup)
 

@@ -32,8 +32,12 @@ if { [info exists ::env(LOOP_SPEF)] } {
 }
 
 # The pick, the queue table and its update must keep this much setup
-# slack in the base revision for the ECO.
+# slack in the base revision for the ECO. The ECO revision has spent it,
+# and is held to positive slack with LOOP_RESERVE=0.
 set reserve 150.0
+if { [info exists ::env(LOOP_RESERVE)] } {
+  set reserve $::env(LOOP_RESERVE)
+}
 
 set loop_registers {}
 foreach register [all_registers -cells] {

@@ -3448,6 +3448,102 @@ module pbuf_tb;
     expect_gap(ids[1], ids[2], 2, "successor refilled from a forwarded overflow entry");
   endtask
 
+  // Half 0 full of port 2 cells. X opens a packet of queue Q in half 1, and
+  // the overflow store fills behind port 2. The first cell F of Q's next
+  // packet is sent without credit, finds no space and closes X's packet,
+  // which leaves the packet open. A port 2 pick frees one cell of half 0,
+  // and X is picked in P while F's continuation C is in A1. C reaches the
+  // emptied queue, so it leaves with its own start flag (low), although
+  // its link entry, X's, holds the end flag.
+  task automatic continuation_at_only_pick();
+    int          q;
+    int          pick;
+    int          mark;
+    int          port_mark;
+    int          x_id;
+    int          f_id;
+    int          c_id;
+    int          x_tag;
+    int          c_tag;
+    logic [31:0] arrivals_q;
+    logic [31:0] space_errors;
+    logic [31:0] sequence_errors;
+    q = classes - 1;
+    drain_credits(0);
+    set_turn_to(1);
+    mark = cycle;
+    while (free_count[STORE_OVERFLOW] != OVF_CELLS && cycle - mark < 200)
+      @(negedge core_clk);
+    if (free_count[0] != 0 || free_count[STORE_OVERFLOW] != OVF_CELLS || turn != 1)
+      fail($sformatf("bench: free counts %0d/%0d/%0d and turn %0d before the overflow fill", free_count[0],
+                     free_count[1], free_count[STORE_OVERFLOW], turn));
+
+    // X, then overflow and half 1 in turn, the last cell to the overflow store
+    port_mark = out_port_total[0];
+    x_id = order_cell(0, q % classes, 1, 0, 0, 0);
+    for (int i = 1; i < 2 * OVF_CELLS; i++)
+      if (i % 2 == 1)
+        void'(order_cell(2, 1, 1, 1, 0, 0));
+      else
+        void'(order_cell(3, 0, 1, 1, 0, 0));
+    wait_settled();
+    x_tag = order_tag[x_id];
+    read_value(ADDR_ARRIVALS + 12'(4 * q), arrivals_q);
+    read_value(ADDR_ERR_SPACE, space_errors);
+    read_value(ADDR_ERR_SEQUENCE, sequence_errors);
+    if (free_count[0] != 0 || free_count[STORE_OVERFLOW] != 0 || owed != 0 || crossbar_credits != 0
+        || cells_in(q) != 1 || turn != 1)
+      fail($sformatf("bench: free counts %0d/%0d/%0d, %0d credits owed, queue %0d holds %0d after the overflow fill",
+                     free_count[0], free_count[1], free_count[STORE_OVERFLOW], owed, q, cells_in(q)));
+
+    // A cell without credit moves the turn to the full half 0, then F is
+    // dropped. Both are sent while the block owes no credit, so the credit
+    // count stays balanced once they have passed.
+    credit_balance_check = 0;
+    void'(order_cell(3, 0, 1, 1, 0, 1));
+    wait_settled();
+    f_id = order_cell(0, q % classes, 1, 0, 0, 1);
+    wait_settled();
+    credit_balance_check = 1;
+    if (err_space != space_errors + 1 || sb_queue_of.exists(order_tag[f_id]) || cells_in(q) != 1
+        || !packet_open[q] || packet_dropping[q] || !cell_at(q, 0).last)
+      fail("bench: first cell without credit was not dropped for space behind X");
+
+    // One cell of half 0 freed, and its credit with the crossbar
+    list_push(RELEASE_LIST + 2, cycle + 2);
+    mark = cycle;
+    while (!(free_count[0] == 1 && crossbar_credits == 1) && cycle - mark < 40)
+      @(negedge core_clk);
+    if (free_count[0] != 1 || crossbar_credits != 1 || turn != 0)
+      fail($sformatf("bench: half 0 has %0d free cells and the crossbar %0d credits after a port 2 pick",
+                     free_count[0], crossbar_credits));
+
+    // X picked in P with C in A1
+    pick = pick_cycle_for(1, cycle + 4);
+    list_push(RELEASE_LIST + 0, pick - 1);
+    list_push(RELEASE_LIST + 0, pick);
+    c_id = order_cell(0, q % classes, 0, 1, pick - 1, 0);
+    wait_until_cycle(pick);
+    c_tag = order_tag[c_id];
+    if (pick_queue_d1 != q)
+      fail($sformatf("bench: queue %0d picked in cycle %0d, planned queue %0d", pick_queue_d1, pick, q));
+    if (cells_in(q) != 1 || int'(cell_at(q, 0).tag) != c_tag || !cell_at(q, 0).reached_empty
+        || int'(cell_at(q, 0).store) != 0)
+      fail($sformatf("bench: continuation with tag %0d was not stored in half 0 of the emptied queue %0d", c_tag, q));
+    wait_until_cycle(pick + 16);
+
+    if (out_port_total[0] - port_mark != 2)
+      fail($sformatf("%0d cells left port 0 around the pick of the only cell, expected X and C", out_port_total[0] - port_mark));
+    if (!out_eop.exists(x_tag) || out_sop[x_tag] !== 1'b1 || out_eop[x_tag] !== 1'b1)
+      fail("only cell picked against a continuation did not leave with rd_sop and rd_eop high after its packet was closed by a first cell dropped for space (interface 4.2.1, 5.2)");
+    if (!out_eop.exists(c_tag) || out_sop[c_tag] !== 1'b0 || out_eop[c_tag] !== 1'b1)
+      fail("continuation in the pick cycle of its queue's only cell did not leave with its own rd_sop low and rd_eop high (interface 4.2.2, 5.2)");
+    expect_gap(x_id, c_id, 3, "continuation in half 0 that became the head in R1 of the only cell's pick");
+    expect_read(ADDR_ARRIVALS + 12'(4 * q), arrivals_q + 1, RESP_OKAY, "continuation after a first cell dropped for space");
+    expect_read(ADDR_ERR_SPACE, space_errors + 1, RESP_OKAY, "first cell dropped for space");
+    expect_read(ADDR_ERR_SEQUENCE, sequence_errors, RESP_OKAY, "continuation after a first cell dropped for space");
+  endtask
+
   task automatic prefetch_cases();
     prefetch_gaps = 0;
     block_port(1, 0);
@@ -3470,6 +3566,7 @@ module pbuf_tb;
     fill_half_zero();
     prefetch_overflow(0);
     prefetch_overflow(1);
+    continuation_at_only_pick();
     release_port(2);
     wait_queues_empty(3000);
     require(prefetch_gaps >= 60, $sformatf("queues picked again in P+2 (%0d seen)", prefetch_gaps));

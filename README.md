@@ -107,8 +107,7 @@ Open:
 - A first cell dropped for lack of space leaves its packet open, so the
   rest of such a packet leaves without its first cell. This happens only
   when the crossbar sends without a credit, and is kept as the interface
-  states. The bench has no case of such a drop in the cycle of a pick
-  (design review finding 21).
+  states.
 - CI took 1,398 s with placement on six threads beside other runs, over
   the 1,200 s aimed at ([ci_01](runs/ci_01.rst)).
 
@@ -157,9 +156,9 @@ Python 3, and rumur for `make model`. The ASAP7 platform is read from
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `droute`, `hold`, `gds` | Flow stages into build/pbuf/ |
 | `make sources` | Sign-off supply sources from the floorplan database, into build/pbuf/ |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
-| `make views` | Hand-off views of the routed block into build/pbuf/views/, read back by `scripts/check_views.py` |
-| `make signoff` | Rebuilds the block to GDS, builds the views, runs the whole `signoff run` and the own checks (`SIGNOFF_ARGS=--record` records the figures) |
-| `make own-checks` | Four-state reset simulation, scan shift, cell and SLVT report, clock report, selector loop report, floorplan check |
+| `make views` | Hand-off views of both revisions into build/pbuf/views/ and build/eco/pbuf/views/, each read back by `scripts/check_views.py` |
+| `make signoff` | Rebuilds both revisions to GDS, builds their views, runs `signoff run` on signoff/pbuf.toml and signoff/pbuf_eco.toml and the own checks of both (`SIGNOFF_ARGS=--record` records the figures) |
+| `make own-checks`, `make eco-checks` | Own checks of a routed revision: four-state reset simulation, scan shift, cell and SLVT report, clock report, selector loop report, floorplan check |
 | `make eco-rtl`, `eco-function`, `eco-trace`, `eco-reset` | ECO revision: patched copy of the sources in build/eco/src and its function checks |
 | `make eco-synth`, `eco`, `eco-gds`, `eco-checks`, `eco-signoff` | ECO revision: synthesis of the patched RTL, edit and route of the base's routed database, GDS, own checks and `signoff run signoff/pbuf_eco.toml` |
 
