@@ -168,3 +168,13 @@ placement and without taps and fillers after routing.
      - 0
      - 8,041
      - 60,181
+   * - `eco_02 <eco_02.rst>`_
+     - 2c3186e
+     - ECO edit of the final route_03 database, detailed route stopped in its second pass (328 violations after the first)
+     - +22.6 (placement estimate)
+     - 0
+     - --
+     - --
+     - 328
+     - --
+     - 59 cells added
