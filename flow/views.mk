@@ -22,9 +22,10 @@ VIEW_FILES   := $(VIEW_PREFIX).gds $(VIEW_PREFIX).v $(VIEW_PREFIX).lef \
 
 # Views of both revisions: the base's from its build, the ECO revision's
 # from the ECO build, each read back against its own database.
+# VIEWS_ODB is exported, so each revision names its database itself.
 views:
-	$(MAKE) revision-views
-	$(MAKE) revision-views VIEWS_BUILD=$(ECO_BUILD) VIEWS_NAME=pbuf_eco
+	$(MAKE) revision-views VIEWS_BUILD=$(PNR_BUILD) VIEWS_NAME=pbuf VIEWS_ODB=$(PNR_BUILD)/6_final.odb
+	$(MAKE) revision-views VIEWS_BUILD=$(ECO_BUILD) VIEWS_NAME=pbuf_eco VIEWS_ODB=$(ECO_BUILD)/6_final.odb
 
 revision-views: $(VIEW_FILES)
 	$(MAKE) check-views
