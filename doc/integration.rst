@@ -30,8 +30,8 @@ Macros                     10 SRAM and 2 register-file macros
 =========================  ==========================================
 
 Figures in sections 2 to 4 and 6 are read from the views that ``make views``
-wrote from the routed database of run route_02, which is the build of
-record. Sign-off figures name their run.
+wrote in run release_01, the build of record of release 1.0, and the
+sign-off figures of sections 4 and 7 come from the same run.
 
 2 Pins
 ======
@@ -125,21 +125,22 @@ The block balances its two trees from the pins and cannot correct skew
 that arrives at them. Its constraints add the 20 ps to the uncertainty of
 every path between the two clocks.
 
-The insertion delays from each clock pin to the block's sinks, as the
-timing models give them, are listed in the following table. They are the
-shortest and longest clock paths of the tree, in ps.
+The insertion delays from each clock pin to the block's sinks are given
+in the following table, in ps, from the clock report of run release_01
+(``scripts/clock_report.tcl``) on sign-off's extracted parasitics. They
+are the shortest and longest clock paths to registers and macros, and
+those of ``pbuf_eco`` differ by less than 1 ps.
 
 =========  ===================  ===================
 Corner     ``core_clk``         ``reg_clk``
 =========  ===================  ===================
-SS         218.9 to 360.6       332.7 to 400.3
-TT         171.7 to 283.6       246.2 to 281.0
-FF         143.1 to 245.1       195.2 to 216.8
+SS         267.3 to 367.4       334.8 to 342.7
+FF         159.7 to 227.9       192.7 to 200.6
 =========  ===================  ===================
 
-At SS with extracted parasitics, sign-off's clock report of run route_02
-puts the mean ``core_clk`` register latency at 333.7 ps, the macros at
-345.9 ps and the ``reg_clk`` registers at 363.6 ps (section 10).
+At SS the mean ``core_clk`` register latency is 329.4 ps, the macros'
+300.7 ps and the ``reg_clk`` registers' 339.5 ps. The macros are planned
+25 ps ahead of the registers (*Efate-PBUF specification*, section 8).
 
 5 Resets
 ========
@@ -211,26 +212,28 @@ with 4 fF.
 The timing models give the block's requirements at its pins, measured from
 the clock edge at the clock pin, so the block's own insertion delay is
 included. The worst values per interface are given in the following table,
-in ps, with output delays at a 4 fF load. Hold times at the inputs are
+in ps, with output delays at a 4 fF load, as ``scripts/view_figures.py``
+reads them from the models of ``pbuf``. Those of ``pbuf_eco`` differ by
+1.1 ps at most (``wr_credit``, 599.7 ps at SS). Hold times at the inputs are
 positive because the clock reaches the port registers through the block's
 tree.
 
 ===========================  ===============  ========  ========  ========
 Ports                        Figure           SS        TT        FF
 ===========================  ===============  ========  ========  ========
-``wr_*`` inputs              setup            84.2      60.9      48.4
-                             hold             233.3     181.8     153.9
-``eg_credit``                setup            -46.3     -53.6     -54.5
-                             hold             181.4     142.9     120.3
-``core_rst_n``               setup            -102.3    -98.3     -92.0
-                             hold             179.5     145.8     125.6
-``s_axil_*`` inputs          setup            -17.8     -41.8     -51.2
-                             hold             264.8     203.6     165.2
-``reg_rst_n``                setup            -194.8    -157.9    -131.7
-                             hold             262.7     199.8     160.4
-``rd_*`` outputs             clock to output  601.5     432.8     335.4
-``wr_credit``                clock to output  614.5     433.2     331.5
-``s_axil_*`` outputs         clock to output  577.4     409.0     311.5
+``wr_*`` inputs              setup            49.2      10.7      -7.2
+                             hold             217.6     172.8     147.8
+``eg_credit``                setup            -90.8     -85.9     -82.2
+                             hold             230.5     179.0     148.4
+``core_rst_n``               setup            -148.0    -127.5    -112.0
+                             hold             223.9     172.8     145.2
+``s_axil_*`` inputs          setup            -18.9     -40.8     -47.1
+                             hold             243.6     188.2     152.6
+``reg_rst_n``                setup            -169.8    -141.0    -117.9
+                             hold             239.8     181.9     147.0
+``rd_*`` outputs             clock to output  561.4     393.8     301.5
+``wr_credit``                clock to output  598.6     419.8     320.2
+``s_axil_*`` outputs         clock to output  551.2     388.1     297.2
 ===========================  ===============  ========  ========  ========
 
 The models describe the ``func`` mode. Scan ports are timed at the chip
@@ -241,7 +244,7 @@ from the ``shift`` constraints.
 
 Power at the sustained workload, with the bench's activity on the routed
 block, is given in the following table from the sign-off ``power`` check
-of run route_02. The macro figure is the sum of the specification's
+of run release_01. The macro figure is the sum of the specification's
 estimates (12 mW per 256x256, 5 mW per 64x256 and 3 mW per 128x64 macro),
 not a measurement.
 
@@ -249,29 +252,31 @@ not a measurement.
 Part                               Power
 =================================  ==========
 Macros (estimate)                  112 mW
-Standard cells and wires           66.0 mW
-Total                              178.0 mW
+Standard cells and wires           66.1 mW
+Total                              178.1 mW
 =================================  ==========
 
 The static drop limit is 3% per rail, and it holds for the sum of the
 chip's drop and the block's. The block's own drop, from the crossings of
 section 3 to its cells, is given in the following table from the sign-off
-``ir`` check of run route_02. What remains of the 3% is the limit for the
+``ir`` check of run release_01, the same in both revisions. What remains of the 3% is the limit for the
 chip's grid from the bumps to those crossings.
 
 =======  ==============  ==================  ========================
 Rail     Block drop      Block drop (worst)  Left to the chip's grid
 =======  ==============  ==================  ========================
-VDD      2.08%           14.5 mV             0.92%
-VSS      1.99%           13.9 mV             1.01%
+VDD      2.07%           14.5 mV             0.93%
+VSS      1.98%           13.9 mV             1.02%
 =======  ==============  ==================  ========================
 
 8 Views
 =======
 
-``make views`` writes the hand-off views of a revision into its build
-folder (build/pbuf/views for the base revision). Each view and the way it
-is made are given in the following table. The views are built, not kept
+``make views`` writes the hand-off views of both revisions, those of
+``pbuf`` into build/pbuf/views and those of ``pbuf_eco`` into
+build/eco/pbuf/views, where every file name begins with ``pbuf_eco``. Each
+view and the way it is made are given in the following table, with the
+file names of ``pbuf``. The views are built, not kept
 in the repository.
 
 ==========================  =====================================================
@@ -312,8 +317,8 @@ Note the following about the views.
 - In the written constraints, every port delay refers to the register
   clock pin nearest the mean clock arrival (``-reference_pin``), so the
   budgets of section 6.1 keep their meaning on the chip.
-- For the build of record, the extracted parasitics were identical to
-  those of the sign-off run of route_02 apart from the header.
+- For the build of record, the extracted parasitics of each revision
+  were identical to those of its sign-off run apart from the date line.
 
 ``make check-views`` (scripts/check_views.py) reads every view back and
 compares it with the final database. It checks that every view is present
@@ -324,8 +329,8 @@ and temperature are those of its corner's cell libraries and that its
 clock to output falls from SS to TT to FF, and that each mode's constraints
 name only objects of the layout, define both clocks, give every port a
 delay and hold ``scan_en`` at the mode's value. On the views of the build
-of record all 41 checks pass. ``make views`` runs the check after writing
-the views, and ``make signoff`` builds the views.
+of record all 41 checks pass for each revision. ``make views`` runs the
+check after writing the views, and ``make signoff`` builds the views.
 
 9 Revisions
 ===========
@@ -359,18 +364,18 @@ their views, and runs the sign-off command and the own checks on each.
 10 Open items
 =============
 
-The block is not signed off. Its build of record, run route_03, gives
-SIGNOFF PASS in the whole sign-off run, and its ``make signoff`` built
-the views again and read them back (41 of 41). The figures of sections 3
-to 7 come from the earlier run route_02 unless a section names route_03.
-The following items stay open.
+The block is not signed off. In its build of record, run release_01,
+both sign-off runs end in SIGNOFF FAIL on a single hold miss, and the
+views of both revisions were built and read back (41 of 41 each). The
+following items stay open in both revisions unless one is named.
 
-- The selector loop has 92.7 ps of setup slack at SS against the 150 ps
-  that the ECO revision needs (run route_03).
-- The ECO revision has not been routed, so it has no GDS and no sign-off
-  run.
+- Hold at FF misses by 0.4 ps (``pbuf``) and 0.5 ps (``pbuf_eco``) on the
+  path from ``scan_in[15]`` to the SI pin of the ``reg_clk`` reset
+  register. The chip can cover it with its own delay on that scan input.
+- One macro clock pin arrives 60.7 ps later at FF than the planned lead
+  allows, against a window of 53.3 ps. At SS every macro is inside it.
+- The selector loop of ``pbuf`` has 129.0 ps of setup slack at SS against
+  the 150 ps reserve. ``pbuf_eco`` meets timing with 128.9 ps.
 - A first cell dropped for lack of space leaves its packet open, so the
   rest of the packet leaves without its first cell. This happens only
   when the crossbar sends without a credit.
-
-The views of ``pbuf_eco`` have not been built or read back.

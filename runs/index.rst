@@ -178,3 +178,13 @@ placement and without taps and fillers after routing.
      - 328
      - --
      - 59 cells added
+   * - `release_01 <release_01.rst>`_
+     - 2c3186e to 565d076
+     - both revisions to GDS, views, both sign-off runs (FAIL on one hold endpoint), own checks
+     - +12.4 (pbuf), +12.2 (pbuf_eco)
+     - 0
+     - -0.4 (pbuf), -0.5 (pbuf_eco)
+     - 0
+     - 0
+     - 8,040 (pbuf), 8,047 (pbuf_eco)
+     - 60,252 (pbuf), 60,311 (pbuf_eco)

@@ -7,46 +7,79 @@ alternate cycles, and a 64-cell overflow store, keeps a linked list per
 queue, and returns one cell per cycle to the egress pipeline of four 100GbE
 ports. It is one flat level in ASAP7 at 937.5 MHz, with twelve SRAM macros.
 
-![Routed pbuf](runs/route_03.png)
+![Routed pbuf](runs/release_01.png)
 
-The design is **not signed off**. The base revision, routed to a GDS from
-a clean checkout, gives SIGNOFF PASS in the whole sign-off run, but the
-project's own selector loop check misses its 150 ps reserve (pending).
-The ECO revision `pbuf_eco` is built and checked up to its edited,
-unrouted database, so release 1.0 is not made.
+Release 1.0 is the build of record [release_01](runs/release_01.rst). In a
+fresh clone, `make gds sources views` built the base revision at commit
+2c3186e, and `make signoff SIGNOFF_ARGS=--record` at commit 565d076 made
+the ECO revision from it, built the views of both and ran the sign-off
+command and the own checks on each. Later commits change documents and
+records only. The design is
+**not signed off**, and `signoff run --release` was not run. Both
+sign-off runs end in SIGNOFF FAIL on one hold miss of less than a
+picosecond, and two of the project's own checks miss. The misses, each
+with its figure, are the following.
+
+- Hold at FF: -0.4 ps in `pbuf` and -0.5 ps in `pbuf_eco`, on one
+  endpoint (`scan_in[15]` to the SI pin of the reg_clk reset register).
+- Selector loop reserve of the base: 129.0 ps of setup slack at SS
+  against 150 ps.
+- Clock report: one macro clock pin at FF is 60.7 ps later than its
+  planned arrival, against a window of 53.3 ps.
+
+Every other check of the sign-off command passes in both revisions (27
+of 28 in `pbuf`, 28 of 29 in `pbuf_eco`).
 
 ## Targets and results
 
-The figures below come from the full build of record
-([route_03](runs/route_03.rst)): `make gds` in a fresh clone from commit
-41c38ee, with the routed repair stage of commit da6d143, and
-`make signoff SIGNOFF_ARGS=--record` at commit 70ae2ee, with the own checks of route_03 run on the same database. Later commits
-change documents and records only. Slack is from sign-off's extracted
-parasitics. Paths that touch a macro rest on the macros' typical-only
-views and are estimates.
+The figures below come from release_01. Slack is from sign-off's
+extracted parasitics. Paths that touch a macro rest on the macros'
+typical-only views and are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | `pbuf` | `pbuf_eco` | Measured by |
+|---|---|---|---|---|
+| Core clock at SS 0.63 V 100 C | 1.0667 ns, setup slack >= 0 | +12.4 ps in func, +5.57 ns in shift | +12.2 ps in func, +5.57 ns in shift | sign-off `slack` |
+| Hold at FF | >= 0 | **-0.4 ps**, 1 of 21,408 endpoints | **-0.5 ps**, 1 of 21,410 endpoints | sign-off `slack`, pending |
+| Selector loop at SS | >= 150 ps in the base for the ECO, >= 0 after it | **129.0 ps** | 128.9 ps | `scripts/loop_report.tcl`, pending |
+| Throughput, sustained workload | >= 0.95 cells per cycle | 1.000 | 1.000 | bench `test=workload` |
+| Read latency from the pick | <= 5 cycles | 4 | 4 | bench `test=latency` |
+| One active class per port | >= 0.834 cells per cycle (400 Gb/s) | 0.8662 | 0.8609 | bench `test=one_class` (lowest of random and port-order arrivals at both crossbar delays) |
+| Incast priority | overflow head wins over equal-class half heads only above 48 cells | -- | pass | bench `test=overflow` of the patched bench |
+| Cells | about 54,000 as placed (planned at 49,000, corrected at RTL freeze) | 54,492 synthesized, 61,514 placed with taps, 60,252 routed | 54,552 synthesized, 60,311 routed | sign-off `size`, `placement` |
+| ECO size | <= 300 cells added or moved, macros and clock tree frozen | -- | 59 added, 0 moved, frozen items unchanged | sign-off `frozen`, `goals` |
+| SLVT share | <= 32% of cells | 5.9% | 6.0% | `scripts/cell_report.py` on the routed netlist |
+| Outline and utilization | 64,700 um2 at most, near 1.2:1, 53 +/- 1% at the start of placement | 277.29 x 233.28 um die (64,686 um2), core 1.192:1, 53.5% | same outline | `scripts/check_floorplan.py` (21 of 21, and 19 of 19 without the room items) |
+| Pins | all on the south edge, crossbar order | pass | pass, pins and order frozen | `scripts/check_floorplan.py`, `scripts/check_views.py`, sign-off `frozen` |
+| Signal layers | M1 to M7 | M2 to M7, 0 routing violations | M2 to M7, 0 routing violations | sign-off `routing` |
+| Scan | 16 chains, one clock each, full scan | 593 to 594 flops on core_clk, 341 on reg_clk, shift passes | chain 8 grows to 594, shift passes | `scripts/scan_shift.py` |
+| Clock trees | macros 25 ps ahead of the flops (window 53.3 ps), reg_clk within 15 ps of core_clk | **one macro pin 60.7 ps late at FF**; reg_clk 339.5 ps against core_clk 329.4 ps at SS | same macro pin | `scripts/clock_report.tcl`, pending |
+| Clock pin slew | <= 60 ps at TT | 36.4 ps | 36.4 ps | sign-off `clocks` |
+| Static IR drop | <= 3% per rail | VDD 2.07%, VSS 1.98% | VDD 2.07%, VSS 1.98% | sign-off `ir` |
+| Power | recorded | 178.1 mW at TT on the sustained workload, of which 112 mW are macro estimates | 178.1 mW | sign-off `power` |
+| DRC, LVS | clean | pass, pass | pass, pass | sign-off `drc`, `lvs` |
+| Four-state reset | no control output unknown after reset | pass, 443 cycles | pass, 443 cycles | `scripts/reset_sim.sh` |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | built, 41 of 41 read back | built, 41 of 41 read back | `make views` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, slack only | SIGNOFF FAIL, slack only | `make signoff` |
+
+## Hand-off
+
+The views of both revisions are built by `make views` (and by
+`make signoff`) and read back by `scripts/check_views.py`. They are not
+kept in the repository. The views and their targets are given in the
+following table.
+
+| View | `pbuf` | `pbuf_eco` | Make target |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.0667 ns, setup slack >= 0 | +10.1 ps in func, +5.51 ns in shift | [route_03](runs/route_03.rst), sign-off `slack` |
-| Hold at FF | >= 0 | +2.6 ps (43,944 timed endpoints) | [route_03](runs/route_03.rst), sign-off `slack` |
-| Selector loop reserve for the ECO | >= 150 ps setup slack at SS | 92.7 ps | [route_03](runs/route_03.rst), `scripts/loop_report.tcl`, pending |
-| Throughput, sustained workload | >= 0.95 cells per cycle | 1.000 (lower of both crossbar delay parities) | bench `test=workload` |
-| Read latency from the pick | <= 5 cycles | 4 | bench `test=latency` |
-| One active class per port | >= 0.834 cells per cycle (400 Gb/s) | 0.8662 (lowest of random and port-order arrivals at both crossbar delays) | bench `test=one_class`, [design review](doc/design_review.rst) 18 |
-| Cells | about 54,000 as placed (planned at 49,000, corrected at RTL freeze) | 54,492 synthesized, 61,432 placed with taps, 60,181 routed (without taps and fillers) | [route_03](runs/route_03.rst) |
-| SLVT share | <= 32% of cells | 6.1% routed | `scripts/cell_report.py` on the routed netlist |
-| Outline and utilization | 64,700 um2 at most, near 1.2:1, 53 +/- 1% at the start of placement | 277.29 x 233.28 um die (64,686 um2), core 272.97 x 228.96 um (1.192), 53.5% | `make check-floorplan` (21 of 21) |
-| Pins | all on the south edge, crossbar order | pass | `make check-floorplan`, `scripts/check_views.py` |
-| Signal layers | M1 to M7 | M2 to M7, routed with 0 violations | sign-off `routing`, `make check-floorplan` |
-| Scan | 16 chains, one clock each, full scan | 15 on core_clk (593 to 594), 1 on reg_clk (341); shift simulation passes on the routed netlist | `scripts/scan_shift.py` |
-| Clock trees | macros 25 ps ahead of the flops (within 53.3 ps), reg_clk within 15 ps of core_clk | core_clk registers 343.3 ps mean, macros 301.6 ps mean (271.5 to 334.5), reg_clk 340.6 ps at SS | `scripts/clock_report.tcl` |
-| Clock pin slew | <= 60 ps at TT | 34.5 ps | sign-off `clocks` |
-| Static IR drop | <= 3% per rail | VDD 2.07%, VSS 1.98% | sign-off `ir` |
-| Power | recorded | 178.3 mW at TT on the sustained workload, of which 112 mW are the macro estimates | sign-off `power` |
-| DRC, LVS | clean | pass, pass | sign-off `drc`, `lvs` |
-| Four-state reset | no control output unknown after reset | pass, 443 cycles | `scripts/reset_sim.sh` |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | built and read back, 41 of 41 | `make views` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS pbuf, 27 checks pass; the own selector loop check fails | [route_03](runs/route_03.rst) |
+| GDS | build/pbuf/views/pbuf.gds | build/eco/pbuf/views/pbuf_eco.gds | `make gds`, `make eco-gds`, `make views` |
+| Netlist | build/pbuf/views/pbuf.v | build/eco/pbuf/views/pbuf_eco.v | `make views` |
+| LEF abstract | build/pbuf/views/pbuf.lef | build/eco/pbuf/views/pbuf_eco.lef | `make views` |
+| Liberty at SS, TT, FF | pbuf_ss.lib, pbuf_tt.lib, pbuf_ff.lib | pbuf_eco_ss.lib, pbuf_eco_tt.lib, pbuf_eco_ff.lib | `make views` |
+| SPEF at SS, TT, FF | pbuf_ss.spef, pbuf_tt.spef, pbuf_ff.spef | pbuf_eco_ss.spef, pbuf_eco_tt.spef, pbuf_eco_ff.spef | `make views` |
+| SDC of each mode | pbuf_func.sdc, pbuf_shift.sdc | pbuf_eco_func.sdc, pbuf_eco_shift.sdc | `make views` |
+| ECO script | -- | flow/eco.tcl, flow/eco_route.tcl, eco/ | `make eco`, `make eco-gds` |
+
+The integration notes (doc/integration.rst) give the pins, abutment,
+clocks, resets, port budgets, power, drop and the views.
 
 ## What is closed and what is open
 
@@ -57,59 +90,64 @@ Closed:
   to 27), two Murphi models (doc/model_checking.rst), the cycle-exact
   reference model with its trace compare over the workload and one-class
   runs, the RTL and the self-checking bench with twelve runs. Coverage
-  (100% of lines and branches) and mutants (30/30 and 20/20) meet their
-  bars and run in CI.
+  (100% of lines and branches) and mutants meet their bars in both
+  revisions and run in CI for the base.
 - The one RTL change after the freeze (section below): the successor
   prefetch lifts the one-class figure from 0.7598 to 0.8662, and the
   restructured selector loop.
-- Synthesis with scan flops, a fixed outline, pins, power grid, placement
-  with the port registers under their pins and 16 stitched scan chains,
-  clock trees with the macro clock leading the flops, timing repair with
-  the trees and at global route, detailed route, the repair stage on the
-  routed block, fill and GDS, all from `make gds`.
-- Hold: 2,825 hold buffers against 5,169 in route_02, and no hold miss in
-  sign-off. Clock pin slew passes. The drop is judged from sources
-  written from the build's own floorplan.
-- Hand-off views (`make views`): GDS, netlist, LEF abstract, SPEF and
-  Liberty at SS, TT and FF (one session a corner, from an SDC without
-  driving cells) and the SDC of each mode, read back by
-  `scripts/check_views.py`. The integration notes are in
-  doc/integration.rst.
-- Own checks: the four-state reset simulation in Icarus, the scan shift
-  simulation through all 16 chains, the clock report, the selector loop
-  report, the cell and SLVT report, the floorplan and scan check and the
-  views check. Each is seen to fail on a planted fault in
-  `tests/bad_inputs.sh`.
+- The base revision from `make gds`: synthesis with scan flops, a fixed
+  outline, pins, power grid, placement with the port registers under
+  their pins and 16 stitched scan chains, clock trees with the macro
+  clock leading the flops, timing repair with the trees and at global
+  route, detailed route, the repair stage on the routed block, fill and
+  GDS.
 - The ECO revision `pbuf_eco` (doc/spec.rst section 11): patches in eco/
-  applied to a copy, its function checks (bench, coverage, mutants, trace
-  compare, reset simulation) pass on the patched sources, and
-  `flow/eco.tcl` edits the base's routed database with 59 added cells and
-  none moved ([eco_01](runs/eco_01.rst)).
+  applied to a copy of the sources, its function checks, and
+  `flow/eco.tcl` and `flow/eco_route.tcl` on the base's routed database
+  (59 cells added, none moved, detailed route to no violations).
+- Hand-off views of both revisions, read back, and the integration notes.
+- Own checks on both revisions: the four-state reset simulation, the scan
+  shift simulation through all 16 chains, the clock report, the selector
+  loop report, the cell and SLVT report, the floorplan and scan check and
+  the views check. Each is seen to fail on a planted fault in
+  `tests/bad_inputs.sh`.
 
 Open:
 
-- The selector loop keeps 92.7 ps of setup slack at SS on the routed
-  block against the 150 ps that the ECO needs (own check, pending). Its
-  worst path is now the queue table's admission compare, not the pick.
-  Four attempts are recorded: the two-turn overflow term
+- Hold at FF misses by 0.4 ps in `pbuf` and 0.5 ps in `pbuf_eco` on one
+  scan input path into a reg_clk register (pending). Every cell on the
+  path already has the regular threshold, so the routed repair stage,
+  which only swaps thresholds, cannot lengthen it, and it read +2.0 ps
+  there on its own extraction. A larger hold margin at the global route
+  repair needs a new route of both revisions and has not been tried.
+- The selector loop keeps 129.0 ps of setup slack at SS in the base
+  against the 150 ps reserve (pending). The ECO, with its cells in
+  place, keeps 128.9 ps, so it met timing without the full reserve. Five
+  attempts are recorded: the two-turn overflow term
   ([place_02](runs/place_02.rst)), the loop restructuring
   ([place_04](runs/place_04.rst)), the prefetch with ABC mapped at
-  600 ps ([place_05](runs/place_05.rst)) and the build of record.
-- The ECO revision is not routed. Its detailed route stopped twice, once
-  with DRT-1231 on an untouched net (on the earlier base) and once for
-  lack of memory, so it has no GDS, no own checks on a routed database
-  and no `signoff run signoff/pbuf_eco.toml`, and release 1.0 is not
-  made ([eco_01](runs/eco_01.rst)).
-- The routed repair stage changes thresholds only. Buffers inserted into
-  the routed block could not be routed incrementally: the detailed router
-  reported nearly a million violations in its first pass
-  ([hold_01](runs/hold_01.rst)).
+  600 ps ([place_05](runs/place_05.rst)), [route_03](runs/route_03.rst)
+  (92.7 ps) and release_01.
+- One macro clock pin is 60.7 ps later at FF than the planned 25 ps lead
+  allows, against a window of 53.3 ps; at SS every macro is inside it
+  (pending, not yet analysed).
+- Release 1.0 was made by `make gds sources views` in a fresh clone and
+  then `make signoff` in the same clone at two later commits, and the
+  first `make signoff` was stopped once and started again after a fault
+  in the views rule (release_01 section 1). No single `make signoff` ran
+  from an empty build folder to the end.
+- The ECO's detailed route stopped once with DRT-1231 on an untouched
+  net, and the make rule's second attempt, with that net unrouted too,
+  converged. Each attempt takes over 20 minutes on twelve threads,
+  because the router visits the whole block in its first passes.
 - A first cell dropped for lack of space leaves its packet open, so the
   rest of such a packet leaves without its first cell. This happens only
   when the crossbar sends without a credit, and is kept as the interface
   states.
-- CI took 1,398 s with placement on six threads beside other runs, over
-  the 1,200 s aimed at ([ci_01](runs/ci_01.rst)).
+- The ECO stages are redone by file dates, not by the content of their
+  inputs as the base stages are.
+- CI took 1,497 s beside a detailed route on eight threads, over the
+  1,200 s aimed at.
 
 ## RTL freeze
 
