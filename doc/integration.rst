@@ -372,8 +372,9 @@ following items stay open in both revisions unless one is named.
 - Hold at FF misses by 0.4 ps (``pbuf``) and 0.5 ps (``pbuf_eco``) on the
   path from ``scan_in[15]`` to the SI pin of the ``reg_clk`` reset
   register. The chip can cover it with its own delay on that scan input.
-- One macro clock pin arrives 60.7 ps later at FF than the planned lead
-  allows, against a window of 53.3 ps. At SS every macro is inside it.
+- The clock pin of one overflow macro arrives 60.7 ps later at FF than
+  the planned lead allows, against a window of 53.3 ps. At SS every macro
+  is inside it.
 - The selector loop of ``pbuf`` has 129.0 ps of setup slack at SS against
   the 150 ps reserve. ``pbuf_eco`` meets timing with 128.9 ps.
 - A first cell dropped for lack of space leaves its packet open, so the

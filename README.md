@@ -128,9 +128,11 @@ Open:
   ([place_04](runs/place_04.rst)), the prefetch with ABC mapped at
   600 ps ([place_05](runs/place_05.rst)), [route_03](runs/route_03.rst)
   (92.7 ps) and release_01.
-- One macro clock pin is 60.7 ps later at FF than the planned 25 ps lead
-  allows, against a window of 53.3 ps; at SS every macro is inside it
-  (pending, not yet analysed).
+- One macro clock pin, that of overflow slice 1, is 60.7 ps later at FF
+  than the planned 25 ps lead allows, against a window of 53.3 ps. At SS
+  it is inside the window (28.9 ps late). A larger share of its clock
+  path is wire, whose delay does not shrink at FF (pending, not yet
+  attempted).
 - Release 1.0 was made by `make gds sources views` in a fresh clone and
   then `make signoff` in the same clone at two later commits, and the
   first `make signoff` was stopped once and started again after a fault
