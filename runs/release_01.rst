@@ -176,9 +176,9 @@ The clock report's miss is the same macro clock pin in both::
 At SS the macros lie between 281.3 and 333.3 ps against a plan of
 304.4 ps, inside the window. The late pin is the clock of overflow slice
 1, at 333.3 ps at SS and 227.9 ps at FF. Its FF latency is 68% of its SS
-latency, against 58% for the registers, so a larger share of its clock
-path is wire, whose delay is the same at both corners, since one set of
-RC rules serves both. The selector loop's worst path moved from
+latency, against 58% for the registers, which points to a larger share
+of wire in its clock path, whose delay is the same at both corners, since
+one set of RC rules serves both. The path was not traced further. The selector loop's worst path moved from
 the admission compare of route_03 to the count and successor update::
 
     129.0 ps  queue_table.count[2][6]_reg/QN -> queue_table.successor[2][2]_reg/D

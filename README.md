@@ -130,9 +130,9 @@ Open:
   (92.7 ps) and release_01.
 - One macro clock pin, that of overflow slice 1, is 60.7 ps later at FF
   than the planned 25 ps lead allows, against a window of 53.3 ps. At SS
-  it is inside the window (28.9 ps late). A larger share of its clock
-  path is wire, whose delay does not shrink at FF (pending, not yet
-  attempted).
+  it is inside the window (28.9 ps late). Its latency falls less from SS
+  to FF than the registers' (68% against 58%), which points to more wire
+  in its clock path (pending, not traced further, not yet attempted).
 - Release 1.0 was made by `make gds sources views` in a fresh clone and
   then `make signoff` in the same clone at two later commits, and the
   first `make signoff` was stopped once and started again after a fault
