@@ -148,8 +148,8 @@ Open:
   states.
 - The ECO stages are redone by file dates, not by the content of their
   inputs as the base stages are.
-- CI took 1,497 s beside a detailed route on eight threads, over the
-  1,200 s aimed at.
+- CI of commit df332b0 took 1,376 s in a fresh clone with placement on
+  eleven threads, over the 1,200 s aimed at.
 
 ## RTL freeze
 
