@@ -7,8 +7,11 @@ source [file join [file dirname [info script]] setup.tcl]
 # Constraints with the tree
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints take from the built tree when clock_tree_built is set.
+# They are read once the wires are estimated, so that the register chosen
+# for the budgets is the one nearest the mean with wires, as in sign-off.
 load_design $build/4_1_cts.odb
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 check_constraints cts

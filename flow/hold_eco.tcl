@@ -6,9 +6,6 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_design $build/5_2_route.odb
 set ::clock_tree_built 1
-read_constraints $sdc_func
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 
 set block   [ord::get_db_block]
 set reports $build/reports
@@ -22,6 +19,14 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_3_extracted.spef
 read_spef -corner ss $build/5_3_extracted.spef
 read_spef -corner ff $build/5_3_extracted.spef
+
+# The constraints are read after the extracted wires, so that the register
+# that the port budgets count from is chosen with them, as in sign-off.
+# Read before, they chose one 8 ps later at FF, and this stage read +2.0 ps
+# of hold on a scan input where sign-off read -0.4 ps (release_01).
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 
 proc hold_paths { } {
   return [find_timing_paths -path_delay min -corner ff -group_path_count 100000 \

@@ -6,9 +6,6 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_design $build/4_2_cts.odb
 set ::clock_tree_built 1
-read_constraints $sdc_func
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 
 set reports $build/reports
 file mkdir $reports
@@ -20,7 +17,15 @@ global_route \
   -verbose
 write_db $build/5_1_grt_first.odb
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose as they are read. They are read once the
+# wires are estimated, as sign-off reads them after its extraction: read
+# before, with no wire on the tree, they chose a register 8 ps later at FF
+# than sign-off's, and port hold looked 8 ps better than it was (release_01).
 estimate_parasitics -global_routing
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 puts "Global route, before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -25,7 +25,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 file mkdir $build
 
-# Runs repeat exactly at one thread count, and every run of record uses 8.
+# Runs repeat exactly at one thread count; each run record names its count.
 set_thread_count [env_or FLOW_THREADS 8]
 
 # Libraries
