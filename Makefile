@@ -31,16 +31,16 @@ $(BUILD)/stamps/cts: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/cts.tcl
 
 $(BUILD)/stamps/cts_repair: FORCE
-	@python3 scripts/stamp.py $@ flow/setup.tcl flow/cts_repair.tcl constraints/func.sdc
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/cts_repair.tcl flow/sdc_loads.tcl constraints/func.sdc
 
 $(BUILD)/stamps/route: FORCE
-	@python3 scripts/stamp.py $@ flow/setup.tcl flow/route.tcl constraints/func.sdc
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/route.tcl flow/sdc_loads.tcl constraints/func.sdc
 
 $(BUILD)/stamps/droute: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/detail_route.tcl
 
 $(BUILD)/stamps/hold: FORCE
-	@python3 scripts/stamp.py $@ flow/setup.tcl flow/hold_eco.tcl flow/hold_apply.tcl constraints/func.sdc
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/hold_eco.tcl flow/hold_apply.tcl flow/sdc_loads.tcl constraints/func.sdc
 
 $(BUILD)/stamps/finish: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/finish.tcl flow/picture_routed.py

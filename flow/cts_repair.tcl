@@ -12,6 +12,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_design $build/4_1_cts.odb
 set ::clock_tree_built 1
 estimate_parasitics -placement
+source [file join [file dirname [info script]] sdc_loads.tcl]
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 check_constraints cts

@@ -93,7 +93,7 @@ $(ECO_BUILD)/eco_patch.tcl: $(ECO_BUILD)/1_synth.v $(ECO_BASE)/6_final.odb scrip
 	  edits --mapped $(ECO_BUILD)/eco_cone_mapped.v --output $@ >> $(ECO_BUILD)/logs/eco_cone.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/eco_cone.log; rm -f $@; exit 1; }
 
-$(ECO_BUILD)/5_1_eco.odb: $(ECO_BUILD)/eco_patch.tcl flow/eco.tcl flow/setup.tcl
+$(ECO_BUILD)/5_1_eco.odb: $(ECO_BUILD)/eco_patch.tcl flow/eco.tcl flow/sdc_loads.tcl flow/setup.tcl
 	mkdir -p $(ECO_BUILD)/reports
 	cp $(ECO_BASE)/6_final.odb $(ECO_BUILD)/0_base.odb
 	cp $(ECO_BASE)/reports/scan_chains.txt $(ECO_BUILD)/reports/base_scan_chains.txt

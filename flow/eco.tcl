@@ -14,6 +14,7 @@ load_design $::env(ECO_BASE_DB)
 set ::clock_tree_built 1
 # Constraints after the wire estimate, as in the base's stages
 estimate_parasitics -placement
+source [file join [file dirname [info script]] sdc_loads.tcl]
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]

@@ -24,6 +24,7 @@ read_spef -corner ff $build/5_3_extracted.spef
 # that the port budgets count from is chosen with them, as in sign-off.
 # Read before, they chose one 8 ps later at FF, and this stage read +2.0 ps
 # of hold on a scan input where sign-off read -0.4 ps (release_01).
+source [file join [file dirname [info script]] sdc_loads.tcl]
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]

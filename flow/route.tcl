@@ -23,6 +23,7 @@ write_db $build/5_1_grt_first.odb
 # before, with no wire on the tree, they chose a register 8 ps later at FF
 # than sign-off's, and port hold looked 8 ps better than it was (release_01).
 estimate_parasitics -global_routing
+source [file join [file dirname [info script]] sdc_loads.tcl]
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
