@@ -272,19 +272,11 @@ dict for {name iterms} $macro_groups {
   $repeater setLocation $x $y
   $repeater setPlacementStatus PLACED
 
-  # The overflow macros' clock pins face corridors without rows, so the
-  # buffer is legalized some 44 um from its pin. It is legalized before
-  # the latency is estimated, so that the estimate carries that wire: in
-  # release_01 it did not, and the overflow slice 1 macro came out 60.7 ps
-  # after its target at FF.
-  detailed_placement
   estimate_parasitics -placement
   set clock_pin [sta::find_pin $name/[[[lindex $iterms 0] getMTerm] getName]]
   set latency [mean_latency [list $clock_pin] core_clk ss]
   set moves 0
-  # Above the register tree's root the source climbs into the delay chain
-  # ahead of it, which can take a far macro earlier than the root can.
-  while { $latency - $macro_target > 12.0 && $moves < 9 } {
+  while { $latency - $macro_target > 12.0 && $moves < 5 } {
     set above [parent_net $source]
     if { $above eq "" } {
       break
