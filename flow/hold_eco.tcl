@@ -201,6 +201,170 @@ for { set round 0 } { $round < 4 } { incr round } {
   }
 }
 
+# Repair by delay cell
+# A hold miss whose path keeps no low or super-low threshold cell has no
+# threshold swap left. A BUFx2 on such a path becomes the HB2xp67 delay
+# cell of the same threshold, which has the same size. Its pin shapes
+# differ from the buffer's in part, so the swap is made only where every
+# M1 via that the router put on the cell's pins stands on a shape that both
+# cells have, so that no wire moves. The platform keeps the delay cells
+# from the flow's own repair; here they are placed only by this swap. In
+# release_02 the one miss left after routing was such a path, a scan input
+# through three BUFx2 hold buffers into a reg_clk register, at -1.4 ps.
+proc local_point { inst x y } {
+  set transform [$inst getTransform]
+  lassign [$transform getOffset] ox oy
+  switch [$transform getOrient] {
+    R0   { return [list [expr { $x - $ox }] [expr { $y - $oy }]] }
+    MX   { return [list [expr { $x - $ox }] [expr { $oy - $y }]] }
+    MY   { return [list [expr { $ox - $x }] [expr { $y - $oy }]] }
+    R180 { return [list [expr { $ox - $x }] [expr { $oy - $y }]] }
+  }
+  return {}
+}
+
+proc pin_rects { master terminal } {
+  set rects {}
+  foreach mpin [[$master findMTerm $terminal] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { [[$box getTechLayer] getName] eq "M1" } {
+        lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $rects
+}
+
+# The M1 vias of a net that lie inside the instance, in its own coordinates
+proc pin_vias { inst net } {
+  set box    [$inst getBBox]
+  set points {}
+  set wire   [$net getWire]
+  if { $wire eq "NULL" } {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  set op [$decoder next]
+  while { $op != $odb::dbWireDecoder_END_DECODE } {
+    if { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
+      set point [$decoder getPoint]
+    } elseif { $op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA } {
+      set via [expr { $op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia] }]
+      lassign $point x y
+      if { [[$via getBottomLayer] getName] eq "M1"
+           && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+        lappend points [local_point $inst $x $y]
+      }
+    }
+    set op [$decoder next]
+  }
+  return $points
+}
+
+proc same_access { inst target } {
+  set old [$inst getMaster]
+  set new [[ord::get_db] findMaster $target]
+  if { $new eq "NULL" || [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set terminal [[$iterm getMTerm] getName]
+    set shared {}
+    set new_rects [pin_rects $new $terminal]
+    foreach rect [pin_rects $old $terminal] {
+      if { [lsearch -exact $new_rects $rect] >= 0 } {
+        lappend shared $rect
+      }
+    }
+    set vias [pin_vias $inst $net]
+    if { [llength $vias] == 0 } {
+      return 0
+    }
+    foreach point $vias {
+      if { [llength $point] != 2 } {
+        return 0
+      }
+      lassign $point x y
+      set inside 0
+      foreach rect $shared {
+        lassign $rect x0 y0 x1 y1
+        if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+          set inside 1
+        }
+      }
+      if { !$inside } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set delayed {}
+set refused {}
+for { set round 0 } { $round < 4 } { incr round } {
+  set paths [hold_paths]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  set candidates {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set inst   [get_cells -of_objects [get_property $point pin]]
+      set name   [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      if { [dict exists $delayed $name] || [dict exists $candidates $name]
+           || ![regexp {^BUFx2_ASAP7_75t_(R|L|SL)$} $master -> flavour] } {
+        continue
+      }
+      set target HB2xp67_ASAP7_75t_$flavour
+      set db_inst [$block findInst $name]
+      if { $db_inst eq "NULL" } {
+        set db_inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if { $db_inst eq "NULL" || ![same_access $db_inst $target] } {
+        dict set refused $name 1
+        continue
+      }
+      dict set candidates $name [list $master $target]
+    }
+  }
+  dict for {name masters} $candidates {
+    replace_cell [get_cells $name] [lindex $masters 1]
+  }
+  read_wires
+  set changed 0
+  set undone 0
+  dict for {name masters} $candidates {
+    lassign $masters master target
+    set inst [get_cells $name]
+    if { [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_max] < 10.0 } {
+      replace_cell $inst $master
+      incr undone
+      continue
+    }
+    dict set delayed $name "$master $target"
+    incr changed
+  }
+  if { $undone > 0 } {
+    read_wires
+  }
+  puts "Hold: round $round gave $changed buffers the delay cell, $undone undone for setup"
+  if { $changed == 0 } {
+    break
+  }
+}
+puts "Hold: [dict size $delayed] buffers became delay cells, [dict size $refused] refused for their vias"
+dict for {name change} $delayed {
+  puts "Hold: delay cell $name $change"
+}
+
 set after [llength [hold_paths]]
 puts "Hold: [dict size $swapped] cells swapped to a slower threshold, $kept_back swaps undone for setup"
 dict for {name change} $swapped {
@@ -222,6 +386,9 @@ dict for {name change} $faster {
   puts $swaps [list replace_cell $name [lindex $change 1]]
 }
 dict for {name change} $swapped {
+  puts $swaps [list replace_cell $name [lindex $change 1]]
+}
+dict for {name change} $delayed {
   puts $swaps [list replace_cell $name [lindex $change 1]]
 }
 close $swaps
