@@ -30,7 +30,7 @@ Macros                     10 SRAM and 2 register-file macros
 =========================  ==========================================
 
 Figures in sections 2 to 4 and 6 are read from the views that ``make views``
-wrote in run release_01, the build of record of release 1.0, and the
+wrote in run release_02, the build of record of release 1.0, and the
 sign-off figures of sections 4 and 7 come from the same run.
 
 2 Pins
@@ -126,7 +126,7 @@ that arrives at them. Its constraints add the 20 ps to the uncertainty of
 every path between the two clocks.
 
 The insertion delays from each clock pin to the block's sinks are given
-in the following table, in ps, from the clock report of run release_01
+in the following table, in ps, from the clock report of run release_02
 (``scripts/clock_report.tcl``) on sign-off's extracted parasitics. They
 are the shortest and longest clock paths to registers and macros, and
 those of ``pbuf_eco`` differ by less than 1 ps.
@@ -134,12 +134,12 @@ those of ``pbuf_eco`` differ by less than 1 ps.
 =========  ===================  ===================
 Corner     ``core_clk``         ``reg_clk``
 =========  ===================  ===================
-SS         267.3 to 367.4       334.8 to 342.7
-FF         159.7 to 227.9       192.7 to 200.6
+SS         263.2 to 367.9       335.6 to 343.0
+FF         157.4 to 236.7       193.2 to 200.6
 =========  ===================  ===================
 
-At SS the mean ``core_clk`` register latency is 329.4 ps, the macros'
-300.7 ps and the ``reg_clk`` registers' 339.5 ps. The macros are planned
+At SS the mean ``core_clk`` register latency is 330.3 ps, the macros'
+302.8 ps and the ``reg_clk`` registers' 339.7 ps. The macros are planned
 25 ps ahead of the registers (*Efate-PBUF specification*, section 8).
 
 5 Resets
@@ -214,26 +214,26 @@ the clock edge at the clock pin, so the block's own insertion delay is
 included. The worst values per interface are given in the following table,
 in ps, with output delays at a 4 fF load, as ``scripts/view_figures.py``
 reads them from the models of ``pbuf``. Those of ``pbuf_eco`` differ by
-1.1 ps at most (``wr_credit``, 599.7 ps at SS). Hold times at the inputs are
+0.6 ps at most (``eg_credit`` setup, -71.5 ps at SS). Hold times at the inputs are
 positive because the clock reaches the port registers through the block's
 tree.
 
 ===========================  ===============  ========  ========  ========
 Ports                        Figure           SS        TT        FF
 ===========================  ===============  ========  ========  ========
-``wr_*`` inputs              setup            49.2      10.7      -7.2
-                             hold             217.6     172.8     147.8
-``eg_credit``                setup            -90.8     -85.9     -82.2
-                             hold             230.5     179.0     148.4
-``core_rst_n``               setup            -148.0    -127.5    -112.0
-                             hold             223.9     172.8     145.2
-``s_axil_*`` inputs          setup            -18.9     -40.8     -47.1
-                             hold             243.6     188.2     152.6
-``reg_rst_n``                setup            -169.8    -141.0    -117.9
-                             hold             239.8     181.9     147.0
-``rd_*`` outputs             clock to output  561.4     393.8     301.5
-``wr_credit``                clock to output  598.6     419.8     320.2
-``s_axil_*`` outputs         clock to output  551.2     388.1     297.2
+``wr_*`` inputs              setup            75.0      28.8      8.4
+                             hold             211.2     167.3     142.0
+``eg_credit``                setup            -70.9     -73.1     -73.7
+                             hold             203.9     161.8     136.3
+``core_rst_n``               setup            -122.5    -110.3    -100.4
+                             hold             198.1     156.8     133.6
+``s_axil_*`` inputs          setup            -19.8     -41.7     -48.1
+                             hold             241.1     185.5     151.1
+``reg_rst_n``                setup            -168.0    -139.8    -117.1
+                             hold             237.8     180.6     146.3
+``rd_*`` outputs             clock to output  556.8     392.2     300.5
+``wr_credit``                clock to output  602.3     422.8     322.9
+``s_axil_*`` outputs         clock to output  548.0     387.4     296.8
 ===========================  ===============  ========  ========  ========
 
 The models describe the ``func`` mode. Scan ports are timed at the chip
@@ -244,7 +244,7 @@ from the ``shift`` constraints.
 
 Power at the sustained workload, with the bench's activity on the routed
 block, is given in the following table from the sign-off ``power`` check
-of run release_01. The macro figure is the sum of the specification's
+of run release_02. The macro figure is the sum of the specification's
 estimates (12 mW per 256x256, 5 mW per 64x256 and 3 mW per 128x64 macro),
 not a measurement.
 
@@ -252,14 +252,14 @@ not a measurement.
 Part                               Power
 =================================  ==========
 Macros (estimate)                  112 mW
-Standard cells and wires           66.1 mW
-Total                              178.1 mW
+Standard cells and wires           66.5 mW
+Total                              178.5 mW
 =================================  ==========
 
 The static drop limit is 3% per rail, and it holds for the sum of the
 chip's drop and the block's. The block's own drop, from the crossings of
 section 3 to its cells, is given in the following table from the sign-off
-``ir`` check of run release_01, the same in both revisions. What remains of the 3% is the limit for the
+``ir`` check of run release_02, the same in both revisions. What remains of the 3% is the limit for the
 chip's grid from the bumps to those crossings.
 
 =======  ==============  ==================  ========================
@@ -364,19 +364,17 @@ their views, and runs the sign-off command and the own checks on each.
 10 Open items
 =============
 
-The block is not signed off. In its build of record, run release_01,
-both sign-off runs end in SIGNOFF FAIL on a single hold miss, and the
-views of both revisions were built and read back (41 of 41 each). The
-following items stay open in both revisions unless one is named.
+In its build of record, run release_02, the sign-off command passes
+both revisions (SIGNOFF PASS), and the views of both revisions were
+built and read back (41 of 41 each). Two of the project's own targets
+are missed, so the release is not complete. The following items stay
+open in both revisions unless one is named.
 
-- Hold at FF misses by 0.4 ps (``pbuf``) and 0.5 ps (``pbuf_eco``) on the
-  path from ``scan_in[15]`` to the SI pin of the ``reg_clk`` reset
-  register. The chip can cover it with its own delay on that scan input.
-- The clock pin of one overflow macro arrives 60.7 ps later at FF than
+- The clock pin of overflow slice 1 arrives 68.6 ps later at FF than
   the planned lead allows, against a window of 53.3 ps. At SS every macro
-  is inside it.
-- The selector loop of ``pbuf`` has 129.0 ps of setup slack at SS against
-  the 150 ps reserve. ``pbuf_eco`` meets timing with 128.9 ps.
+  is inside it. Sign-off's timing, which passes, includes that arrival.
+- The selector loop of ``pbuf`` has 105.3 ps of setup slack at SS against
+  the 150 ps reserve. ``pbuf_eco`` meets timing with 105.2 ps.
 - A first cell dropped for lack of space leaves its packet open, so the
   rest of the packet leaves without its first cell. This happens only
   when the crossbar sends without a credit.

@@ -188,3 +188,13 @@ placement and without taps and fillers after routing.
      - 0
      - 8,040 (pbuf), 8,047 (pbuf_eco)
      - 60,252 (pbuf), 60,311 (pbuf_eco)
+   * - `release_02 <release_02.rst>`_
+     - d34dfd6 to a42c5f3
+     - both revisions to GDS, views, both sign-off runs (PASS), own checks
+     - +8.6 (pbuf), +8.0 (pbuf_eco)
+     - 0
+     - +1.8 (pbuf), +1.6 (pbuf_eco)
+     - 0
+     - 0
+     - 8,115 (pbuf), 8,122 (pbuf_eco)
+     - 61,280 (pbuf), 61,339 (pbuf_eco)
