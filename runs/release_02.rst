@@ -62,10 +62,10 @@ and read -1.5 ps on that path.
 
 From commit d34dfd6 the repair with the tree, the repair at global route,
 the routed repair and the ECO read the constraints after their wire
-estimate or extraction. With the repairs now counting from the same
-register as sign-off, the repair with the tree placed 3,005 hold buffers
-against 2,502, and global route ended with +9.0 ps of hold against
-+2.2 ps.
+estimate or extraction. The register is then chosen with wires, as
+sign-off's is, though at both corners at once where sign-off loads one.
+The repair with the tree placed 3,005 hold buffers against 2,502, and
+global route ended with +9.0 ps of hold against +2.2 ps.
 
 3 Base revision
 ===============
@@ -99,8 +99,9 @@ The miss is the path of release_01, from ``scan_in[15]`` through two
 BUFx2 hold buffers, the port buffer and a third BUFx2 to the SI pin of
 ``register_reset.pin_reset_reg``, a ``reg_clk`` register, with 28 ps of
 uncertainty between the clocks. Global route had read at least +9.0 ps
-on it: the estimate of the two trees' arrivals differs from the
-extracted one by about 10 ps on this path. Every cell on it has the
+on it, so about 10 ps were lost on this path between the global route
+estimate and the extraction; where on the path or on the two clock trees
+was not traced. Every cell on it has the
 regular threshold, so no threshold swap is left. The routed repair now
 gives a BUFx2 on such a path the HB2xp67 delay cell of the same
 threshold, which has the same size, where every M1 via that the router
@@ -283,4 +284,5 @@ passed on the result, and no other check of the swap was made.
 ``tests/bad_inputs.sh`` was not run in this build; CI of commit 88f0d62,
 which has the constraint and tree changes but not the delay cell swap,
 passed in a fresh clone (8 passed, 0 failed, 1,188 s, with placement on
-three threads beside the release build).
+three threads beside the release build), and CI of commit a3889e2, which
+has the swap and this record, passed too (8 passed, 0 failed, 1,176 s).
