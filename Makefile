@@ -28,7 +28,7 @@ $(BUILD)/stamps/place: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/place.tcl flow/port_lanes.tcl flow/scan.tcl flow/scan_enable.tcl flow/picture.py
 
 $(BUILD)/stamps/cts: FORCE
-	@python3 scripts/stamp.py $@ flow/setup.tcl flow/cts.tcl
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/cts.tcl flow/clock_latency.tcl constraints/func.sdc
 
 $(BUILD)/stamps/cts_repair: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/cts_repair.tcl flow/sdc_loads.tcl constraints/func.sdc

@@ -197,20 +197,6 @@ detailed_placement
 # the flops do not see. Delay buffers ahead of the repeater raise a macro
 # that comes out more than 12 ps early.
 #
-# The overflow macros' clock pins face the corridors beside them, which
-# have no rows, so their buffer is legalized about 44 um from the pin.
-# In release_02 that pin came out 36.5 ps late at SS and 68.6 ps late at
-# FF, outside the clock plan's window: the tap on a far pin of the root
-# net, the long link and the last wire do not speed up at FF as the
-# tree's cells do. The buffer is therefore legalized before any estimate.
-# Where it lands more than 10 um from the pin, the repeater stands at the
-# source net's driver and a second repeater halfway along the link, and
-# the climb is judged on the mean of the SS and FF offsets, so that such
-# a macro sits as far inside the window at one corner as at the other.
-# A repeater never climbs onto the delay chain that the builder puts
-# above the register root (its delaybuf_ cells), whose every stage the
-# registers see (attempt 1 in release_02 made them 44 ps later).
-#
 # The target leads the free flops by 25 ps. Every macro input needs 50 ps
 # of hold, while the read side had 264 ps of setup slack and the write
 # side 56 ps at its worst (overflow address) in route_02, so an early
@@ -242,42 +228,12 @@ proc parent_net { net } {
   return [$input getNet]
 }
 
-# Output pin of a net's driver, where a far macro's repeater stands
-proc driver_pin { net } {
-  lassign [[$net getFirstOutput] getAvgXY] found x y
-  return [list $x $y]
-}
-
-# Offset of a macro clock pin from its target at SS and FF, in ps
-proc macro_offsets { clock_pin target_ss target_ff } {
-  return [list [expr { [mean_latency [list $clock_pin] core_clk ss] - $target_ss }] \
-               [expr { [mean_latency [list $clock_pin] core_clk ff] - $target_ff }]]
-}
-
-# A far macro's repeater stands at its source net's driver and the midway
-# repeater halfway to the buffer; any other repeater at the source net's
-# pin nearest to the macro. Only the new cells are illegal, so only they move.
-proc place_repeaters { repeater midway source buffer_x buffer_y pin_x pin_y } {
-  if { $midway eq "" } {
-    lassign [nearest_pin $source $pin_x $pin_y] x y
-    $repeater setLocation $x $y
-  } else {
-    lassign [driver_pin $source] x y
-    $repeater setLocation $x $y
-    $midway setLocation [expr { int(($x + $buffer_x) / 2) }] [expr { int(($y + $buffer_y) / 2) }]
-    $midway setPlacementStatus PLACED
-  }
-  $repeater setPlacementStatus PLACED
-  detailed_placement
-}
-
 set macro_groups {}
 foreach iterm $macro_clocks {
   dict lappend macro_groups [[$iterm getInst] getName] $iterm
 }
 set core_mean [mean_latency $free_flops core_clk ss]
 set macro_target [expr { $core_mean - $macro_lead }]
-set macro_target_ff [expr { [mean_latency $free_flops core_clk ff] - $macro_lead }]
 set index 0
 dict for {name iterms} $macro_groups {
   set box [[lindex $iterms 0] getBBox]
@@ -315,43 +271,25 @@ dict for {name iterms} $macro_groups {
   lassign [nearest_pin $source $pin_x $pin_y] x y
   $repeater setLocation $x $y
   $repeater setPlacementStatus PLACED
-  detailed_placement
-  lassign [[$buffer findITerm Y] getAvgXY] found buffer_x buffer_y
-  set far [expr { (abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)) / double($dbu) > 10.0 }]
-  set midway ""
-  if { $far } {
-    set midway   [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] macro_clock_midway_$index]
-    set mid_net  [odb::dbNet_create $block macro_clock_midway_net_$index]
-    $mid_net setSigType CLOCK
-    [$buffer findITerm A] disconnect
-    [$midway findITerm A] connect $link
-    [$midway findITerm Y] connect $mid_net
-    [$buffer findITerm A] connect $mid_net
-  }
-  if { $far } {
-    place_repeaters $repeater $midway $source $buffer_x $buffer_y $pin_x $pin_y
-  }
 
   estimate_parasitics -placement
   set clock_pin [sta::find_pin $name/[[[lindex $iterms 0] getMTerm] getName]]
-  lassign [macro_offsets $clock_pin $macro_target $macro_target_ff] late_ss late_ff
-  set late [expr { $far ? ($late_ss + $late_ff) / 2.0 : $late_ss }]
+  set latency [mean_latency [list $clock_pin] core_clk ss]
   set moves 0
-  while { $late > 12.0 && $moves < 5 } {
+  while { $latency - $macro_target > 12.0 && $moves < 5 } {
     set above [parent_net $source]
-    if { $above eq "" || [string match delaybuf_* [[[$above getFirstOutput] getInst] getName]] } {
+    if { $above eq "" } {
       break
     }
     set source $above
     [$repeater findITerm A] disconnect
     [$repeater findITerm A] connect $source
-    place_repeaters $repeater $midway $source $buffer_x $buffer_y $pin_x $pin_y
+    lassign [nearest_pin $source $pin_x $pin_y] x y
+    $repeater setLocation $x $y
     incr moves
     estimate_parasitics -placement
-    lassign [macro_offsets $clock_pin $macro_target $macro_target_ff] late_ss late_ff
-    set late [expr { $far ? ($late_ss + $late_ff) / 2.0 : $late_ss }]
+    set latency [mean_latency [list $clock_pin] core_clk ss]
   }
-  set latency [mean_latency [list $clock_pin] core_clk ss]
   set delays 0
   while { $macro_target - $latency > 12.0 && $delays < 8 } {
     lassign [[$repeater findITerm A] getAvgXY] found x y
@@ -365,10 +303,8 @@ dict for {name iterms} $macro_groups {
     estimate_parasitics -placement
     set latency [mean_latency [list $clock_pin] core_clk ss]
   }
-  lassign [macro_offsets $clock_pin $macro_target $macro_target_ff] late_ss late_ff
-  puts [format "Clock: %-48s from %-32s %d levels up, %d delay buffers, %s, %.1f ps against a target of %.1f ps (%+.1f at SS, %+.1f at FF)" \
-    $name [$source getName] $moves $delays [expr { $far ? "far buffer, midway repeater" : "buffer at the pin" }] \
-    $latency $macro_target $late_ss $late_ff]
+  puts [format "Clock: %-48s from %-32s %d levels up, %d delay buffers, %.1f ps against a target of %.1f ps" \
+    $name [$source getName] $moves $delays $latency $macro_target]
   incr index
 }
 global_connect

@@ -11,6 +11,30 @@ ECO_BASE    ?= $(PNR_BUILD)
 ECO_RTL      = $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_SIGNOFF := $(ECO_DIR)/signoff
 
+# Stage stamps
+# As in the base revision's stages, each ECO stage depends on a stamp of
+# its own sources' content (scripts/stamp.py), so a new checkout with
+# fresh file dates redoes only the stages whose sources changed. Inputs
+# made by the build itself are still compared by date.
+$(ECO_DIR)/stamps/src: FORCE
+	@python3 scripts/stamp.py $@ $(ECO_PATCHES) design.json $(RTL) $(sort $(wildcard tb/*.sv tb/*/*.sv)) \
+	  model/pbuf_model.py scripts/trace_compare.py scripts/eco_design.py
+
+$(ECO_DIR)/stamps/synth: FORCE
+	@python3 scripts/stamp.py $@ flow/synth.tcl flow/synth.mk scripts/cell_report.py
+
+$(ECO_DIR)/stamps/sources: FORCE
+	@python3 scripts/stamp.py $@ scripts/power_sources.py
+
+$(ECO_DIR)/stamps/cone: FORCE
+	@python3 scripts/stamp.py $@ scripts/eco_cone.py flow/eco_map.tcl
+
+$(ECO_DIR)/stamps/eco: FORCE
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/eco.tcl flow/sdc_loads.tcl constraints/func.sdc
+
+$(ECO_DIR)/stamps/eco_route: FORCE
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/eco_route.tcl
+
 .PHONY: eco-rtl eco-bench eco-trace eco-function eco-reset eco-synth eco eco-gds eco-signoff eco-views
 
 # --------------------------------------------------------------------------
@@ -21,7 +45,7 @@ ECO_SIGNOFF := $(ECO_DIR)/signoff
 # revision builds from the checkout unchanged.
 eco-rtl: $(ECO_DIR)/design.json
 
-$(ECO_DIR)/design.json: $(ECO_PATCHES) design.json $(RTL) $(wildcard tb/*.sv tb/*/*.sv) model/pbuf_model.py scripts/trace_compare.py
+$(ECO_DIR)/design.json: $(ECO_DIR)/stamps/src
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/scripts
 	cp -r rtl tb model design.json $(ECO_SRC)/
@@ -55,7 +79,7 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 
 # The inner make builds the netlist by the base revision's own rule.
 ifndef ECO_INNER
-$(ECO_BUILD)/1_synth.v: $(ECO_DIR)/design.json flow/synth.tcl flow/synth.mk
+$(ECO_BUILD)/1_synth.v: $(ECO_DIR)/design.json $(ECO_DIR)/stamps/synth
 	$(MAKE) ECO_INNER=1 BUILD=$(ECO_BUILD) SYNTH_DIR=$(ECO_BUILD) RTL="$(ECO_RTL)" SYNTH_RTL="$(ECO_RTL)" \
 	  $(ECO_BUILD)/1_synth.v
 endif
@@ -69,7 +93,7 @@ endif
 # floorplan gives the supply sources, since the ECO keeps the grid.
 eco: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/power_sources.toml
 
-$(ECO_BUILD)/power_sources.toml: $(ECO_BASE)/2_floorplan.odb scripts/power_sources.py
+$(ECO_BUILD)/power_sources.toml: $(ECO_BASE)/2_floorplan.odb $(ECO_DIR)/stamps/sources
 	mkdir -p $(ECO_BUILD)/logs
 	$(OPENROAD) -python -exit scripts/power_sources.py --db $< --out $@.tmp > $(ECO_BUILD)/logs/2_sources.log 2>&1 \
 	  || { tail -5 $(ECO_BUILD)/logs/2_sources.log; rm -f $@.tmp; exit 1; }
@@ -79,7 +103,7 @@ ECO_LIBERTY := $(ECO_BUILD)/lib $(foreach macro,fakeram7_256x256 fakeram7_64x256
 
 # The cone of the changed nets is taken from the patched netlist, mapped
 # again for delay, and turned into edits of the database.
-$(ECO_BUILD)/eco_patch.tcl: $(ECO_BUILD)/1_synth.v $(ECO_BASE)/6_final.odb scripts/eco_cone.py flow/eco_map.tcl
+$(ECO_BUILD)/eco_patch.tcl: $(ECO_BUILD)/1_synth.v $(ECO_BASE)/6_final.odb $(ECO_DIR)/stamps/cone
 	mkdir -p $(ECO_BUILD)/logs
 	python3 scripts/eco_cone.py --liberty $(ECO_LIBERTY) --meta $(ECO_BUILD)/eco_cone.json \
 	  cone --base $(ECO_BASE)/6_final.v --base-synth $(ECO_BASE)/1_synth.v --patched $(ECO_BUILD)/1_synth.v \
@@ -93,7 +117,7 @@ $(ECO_BUILD)/eco_patch.tcl: $(ECO_BUILD)/1_synth.v $(ECO_BASE)/6_final.odb scrip
 	  edits --mapped $(ECO_BUILD)/eco_cone_mapped.v --output $@ >> $(ECO_BUILD)/logs/eco_cone.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/eco_cone.log; rm -f $@; exit 1; }
 
-$(ECO_BUILD)/5_1_eco.odb: $(ECO_BUILD)/eco_patch.tcl flow/eco.tcl flow/sdc_loads.tcl flow/setup.tcl
+$(ECO_BUILD)/5_1_eco.odb: $(ECO_BUILD)/eco_patch.tcl $(ECO_DIR)/stamps/eco
 	mkdir -p $(ECO_BUILD)/reports
 	cp $(ECO_BASE)/6_final.odb $(ECO_BUILD)/0_base.odb
 	cp $(ECO_BASE)/reports/scan_chains.txt $(ECO_BUILD)/reports/base_scan_chains.txt
@@ -108,7 +132,7 @@ ROUTE_ATTEMPTS ?= 3
 
 # A route that stops on a pin without access point (DRT-1231) is run again
 # with that pin's net unrouted as well, up to ROUTE_ATTEMPTS times.
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_1_eco.odb flow/eco_route.tcl
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_1_eco.odb $(ECO_DIR)/stamps/eco_route
 	rm -f $@ $(ECO_BUILD)/eco_route_pins.txt
 	for attempt in $$(seq $(ROUTE_ATTEMPTS)); do \
 	  log=$(ECO_BUILD)/logs/eco_route_$$attempt.log; \

@@ -20,6 +20,16 @@ VIEW_FILES   := $(VIEW_PREFIX).gds $(VIEW_PREFIX).v $(VIEW_PREFIX).lef \
 
 .PHONY: views revision-views check-views
 
+# Stage stamps of the views' own sources, by content (scripts/stamp.py)
+$(VIEWS_BUILD)/stamps/views_abstract: FORCE
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/views_abstract.tcl
+
+$(foreach mode,$(VIEW_MODES),$(VIEWS_BUILD)/stamps/views_sdc_$(mode)): $(VIEWS_BUILD)/stamps/views_sdc_%: FORCE
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/views_sdc.tcl constraints/$*.sdc
+
+$(VIEWS_BUILD)/stamps/views_timing: FORCE
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/views_timing.tcl constraints/func.sdc
+
 # Views of both revisions: the base's from its build, the ECO revision's
 # from the ECO build, each read back against its own database.
 # VIEWS_ODB is exported, so each revision names its database itself.
@@ -54,7 +64,7 @@ $(VIEW_PREFIX).v: $(VIEWS_NETLIST)
 # --------------------------------------------------------------------------
 
 $(VIEW_PREFIX).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_PREFIX)_$(corner).spef) &: \
-    $(VIEWS_ODB) flow/views_abstract.tcl flow/setup.tcl
+    $(VIEWS_ODB) $(VIEWS_BUILD)/stamps/views_abstract
 	mkdir -p $(VIEWS_DIR) $(VIEWS_BUILD)/logs
 	$(OPENROAD) -no_init -exit flow/views_abstract.tcl > $(VIEWS_BUILD)/logs/views_abstract.log 2>&1 \
 	  || { grep -E '^Error|ERROR' $(VIEWS_BUILD)/logs/views_abstract.log | tail -20; rm -f $(VIEW_PREFIX).lef; exit 1; }
@@ -63,7 +73,7 @@ $(VIEW_PREFIX).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_PREFIX)_$(corner).spe
 # Constraints of each mode
 # --------------------------------------------------------------------------
 
-$(VIEW_PREFIX)_%.sdc: constraints/%.sdc $(VIEW_PREFIX)_ss.spef flow/views_sdc.tcl
+$(VIEW_PREFIX)_%.sdc: $(VIEW_PREFIX)_ss.spef $(VIEWS_BUILD)/stamps/views_sdc_%
 	VIEWS_MODE=$* $(OPENROAD) -no_init -exit flow/views_sdc.tcl > $(VIEWS_BUILD)/logs/views_sdc_$*.log 2>&1 \
 	  || { grep -E '^Error|ERROR' $(VIEWS_BUILD)/logs/views_sdc_$*.log | tail -20; rm -f $@; exit 1; }
 	test -f $@
@@ -72,7 +82,7 @@ $(VIEW_PREFIX)_%.sdc: constraints/%.sdc $(VIEW_PREFIX)_ss.spef flow/views_sdc.tc
 # Timing models, one session a corner
 # --------------------------------------------------------------------------
 
-$(VIEW_PREFIX)_%.lib: $(VIEW_PREFIX)_%.spef constraints/func.sdc flow/views_timing.tcl
+$(VIEW_PREFIX)_%.lib: $(VIEW_PREFIX)_%.spef $(VIEWS_BUILD)/stamps/views_timing
 	VIEWS_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) -no_init -exit flow/views_timing.tcl \
 	  > $(VIEWS_BUILD)/logs/views_timing_$*.log 2>&1 \
 	  || { grep -E '^Error|ERROR' $(VIEWS_BUILD)/logs/views_timing_$*.log | tail -20; rm -f $@; exit 1; }
