@@ -197,6 +197,21 @@ detailed_placement
 # the flops do not see. Delay buffers ahead of the repeater raise a macro
 # that comes out more than 12 ps early.
 #
+# Each macro's clock takes a path of its own from its source net: the
+# repeater stands at the source net's driver, a second repeater halfway
+# to the macro clock buffer, and that buffer beside the pin, legalized
+# before any estimate. In release_02 the repeaters stood on far pins of
+# the register root's net, which then spanned 170 um with eleven pins,
+# and its wire delays, which do not speed up at FF as the tree's cells
+# do, put overflow slice 1 36.5 ps late at SS and 68.6 ps late at FF.
+# The overflow macros' clock pins face corridors without rows, so their
+# buffer lands about 44 um from the pin. The climb is judged on the mean
+# of the SS and FF offsets, so that a macro with more wire than the
+# registers sits as far inside the window at one corner as at the other.
+# A repeater never climbs onto the delay chain that the builder puts
+# above the register root (its delaybuf_ cells), whose every stage the
+# registers see (attempt 1 in release_02 made them 44 ps later).
+#
 # The target leads the free flops by 25 ps. Every macro input needs 50 ps
 # of hold, while the read side had 264 ps of setup slack and the write
 # side 56 ps at its worst (overflow address) in route_02, so an early
@@ -228,12 +243,37 @@ proc parent_net { net } {
   return [$input getNet]
 }
 
+# Output pin of a net's driver, where a macro's repeater stands
+proc driver_pin { net } {
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  return [list $x $y]
+}
+
+# Offset of a macro clock pin from its target at SS and FF, in ps
+proc macro_offsets { clock_pin target_ss target_ff } {
+  return [list [expr { [mean_latency [list $clock_pin] core_clk ss] - $target_ss }] \
+               [expr { [mean_latency [list $clock_pin] core_clk ff] - $target_ff }]]
+}
+
+# The repeater at the source net's driver and the midway repeater halfway
+# from there to the buffer. Only the new cells are illegal, so only they
+# move in the legalization.
+proc place_repeaters { repeater midway source buffer_x buffer_y } {
+  lassign [driver_pin $source] x y
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  $midway setLocation [expr { int(($x + $buffer_x) / 2) }] [expr { int(($y + $buffer_y) / 2) }]
+  $midway setPlacementStatus PLACED
+  detailed_placement
+}
+
 set macro_groups {}
 foreach iterm $macro_clocks {
   dict lappend macro_groups [[$iterm getInst] getName] $iterm
 }
 set core_mean [mean_latency $free_flops core_clk ss]
 set macro_target [expr { $core_mean - $macro_lead }]
+set macro_target_ff [expr { [mean_latency $free_flops core_clk ff] - $macro_lead }]
 set index 0
 dict for {name iterms} $macro_groups {
   set box [[lindex $iterms 0] getBBox]
@@ -265,31 +305,45 @@ dict for {name iterms} $macro_groups {
   foreach iterm $iterms {
     $iterm connect $net
   }
+
+  # The buffer beside the pin, legalized first, since the repeaters'
+  # places follow from its legal place.
   set offset [expr { [[$block findInst $name] getOrient] in {MY R180} ? 2.5 : -2.5 }]
   $buffer setLocation [expr { int($pin_x + $offset * $dbu) }] $pin_y
   $buffer setPlacementStatus PLACED
   lassign [nearest_pin $source $pin_x $pin_y] x y
   $repeater setLocation $x $y
   $repeater setPlacementStatus PLACED
+  detailed_placement
+  lassign [[$buffer findITerm Y] getAvgXY] found buffer_x buffer_y
+  set buffer_distance [expr { (abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)) / double($dbu) }]
+  set midway  [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] macro_clock_midway_$index]
+  set mid_net [odb::dbNet_create $block macro_clock_midway_net_$index]
+  $mid_net setSigType CLOCK
+  [$buffer findITerm A] disconnect
+  [$midway findITerm A] connect $link
+  [$midway findITerm Y] connect $mid_net
+  [$buffer findITerm A] connect $mid_net
+  place_repeaters $repeater $midway $source $buffer_x $buffer_y
 
   estimate_parasitics -placement
   set clock_pin [sta::find_pin $name/[[[lindex $iterms 0] getMTerm] getName]]
-  set latency [mean_latency [list $clock_pin] core_clk ss]
+  lassign [macro_offsets $clock_pin $macro_target $macro_target_ff] late_ss late_ff
   set moves 0
-  while { $latency - $macro_target > 12.0 && $moves < 5 } {
+  while { ($late_ss + $late_ff) / 2.0 > 12.0 && $moves < 5 } {
     set above [parent_net $source]
-    if { $above eq "" } {
+    if { $above eq "" || [string match delaybuf_* [[[$above getFirstOutput] getInst] getName]] } {
       break
     }
     set source $above
     [$repeater findITerm A] disconnect
     [$repeater findITerm A] connect $source
-    lassign [nearest_pin $source $pin_x $pin_y] x y
-    $repeater setLocation $x $y
+    place_repeaters $repeater $midway $source $buffer_x $buffer_y
     incr moves
     estimate_parasitics -placement
-    set latency [mean_latency [list $clock_pin] core_clk ss]
+    lassign [macro_offsets $clock_pin $macro_target $macro_target_ff] late_ss late_ff
   }
+  set latency [mean_latency [list $clock_pin] core_clk ss]
   set delays 0
   while { $macro_target - $latency > 12.0 && $delays < 8 } {
     lassign [[$repeater findITerm A] getAvgXY] found x y
@@ -303,8 +357,9 @@ dict for {name iterms} $macro_groups {
     estimate_parasitics -placement
     set latency [mean_latency [list $clock_pin] core_clk ss]
   }
-  puts [format "Clock: %-48s from %-32s %d levels up, %d delay buffers, %.1f ps against a target of %.1f ps" \
-    $name [$source getName] $moves $delays $latency $macro_target]
+  lassign [macro_offsets $clock_pin $macro_target $macro_target_ff] late_ss late_ff
+  puts [format "Clock: %-48s from %-32s %d levels up, %d delay buffers, buffer %.1f um from the pin, %.1f ps against a target of %.1f ps (%+.1f at SS, %+.1f at FF)" \
+    $name [$source getName] $moves $delays $buffer_distance $latency $macro_target $late_ss $late_ff]
   incr index
 }
 global_connect
