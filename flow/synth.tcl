@@ -143,6 +143,11 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 insbuf -buf BUFx2_ASAP7_75t_R A Y
+# insbuf numbers its buffers in the order of the module's connection list,
+# which differs from run to run, and the netlist is written sorted by name:
+# naming each buffer after the net it drives makes the netlist, and so the
+# placement, the same in every run.
+autoname {c:$auto$insbuf*}
 
 # --------------------------------------------------------------------------
 # Reports and netlist
