@@ -365,6 +365,120 @@ dict for {name change} $delayed {
   puts "Hold: delay cell $name $change"
 }
 
+# Repair by clock buffer threshold
+# A miss that the data path cannot take, a scan hop with no cell between
+# the flops or a macro input whose path is already of the regular
+# threshold, is repaired at its clocks: the lowest clock buffer of the
+# capture branch that the launch does not share takes its faster twin,
+# and the lowest of the launch branch its slower twin. Twins have the same
+# footprint and pins, so no wire moves. A round is kept only while the
+# worst setup slack stays above 10 ps at SS and the misses fall, and
+# undone in full otherwise. In release_03 the tree's estimate at global
+# route had put 9 scan hops from the write port's gated hold registers and
+# 42 inputs of one cell macro, whose clock path of its own runs 120 um,
+# above 8 ps of hold, and the extraction read them at -10.2 to -0.1 ps.
+proc clock_input { inst } {
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if { [get_property $pin lib_pin_name] in {A CLK clk} } {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Clock buffers from a sink's clock pin up to the clock port, lowest first
+proc clock_chain { inst } {
+  set chain {}
+  set pin [clock_input $inst]
+  while { $pin ne "" } {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $drivers] != 1 } {
+      break
+    }
+    set driver [get_cells -of_objects $drivers]
+    if { ![regexp {^(BUF|ICG)} [get_property $driver ref_name]] } {
+      break
+    }
+    lappend chain [get_full_name $driver]
+    set pin [clock_input $driver]
+  }
+  return $chain
+}
+
+proc twin { master direction } {
+  if { ![regexp {^(BUF.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour] } {
+    return ""
+  }
+  set order {R L SL}
+  set index [expr { [lsearch $order $flavour] + ($direction eq "faster" ? 1 : -1) }]
+  if { $index < 0 || $index > 2 } {
+    return ""
+  }
+  return $stem[lindex $order $index]
+}
+
+set clock_swaps {}
+for { set round 0 } { $round < 4 } { incr round } {
+  set paths [hold_paths]
+  set misses [llength $paths]
+  if { $misses == 0 } {
+    break
+  }
+  set candidates {}
+  foreach path $paths {
+    set capture [clock_chain [get_cells -of_objects [get_property $path endpoint]]]
+    set launch {}
+    set start [get_property $path startpoint]
+    if { ![catch { get_cells -of_objects $start } start_inst] && $start_inst ne "" } {
+      set launch [clock_chain $start_inst]
+    }
+    foreach {chain direction other} [list $capture faster $launch $launch slower $capture] {
+      foreach name $chain {
+        if { $name in $other } {
+          break
+        }
+        set target [twin [get_property [get_cells $name] ref_name] $direction]
+        if { $target ne "" } {
+          if { ![dict exists $candidates $name] } {
+            dict set candidates $name [list [get_property [get_cells $name] ref_name] $target]
+          }
+          break
+        }
+      }
+    }
+  }
+  if { [dict size $candidates] == 0 } {
+    break
+  }
+  dict for {name masters} $candidates {
+    replace_cell [get_cells $name] [lindex $masters 1]
+  }
+  read_wires
+  set setup_worst [expr { [sta::worst_slack_cmd max] * 1e12 }]
+  set left [llength [hold_paths]]
+  if { $setup_worst < 10.0 || $left >= $misses } {
+    dict for {name masters} $candidates {
+      replace_cell [get_cells $name] [lindex $masters 0]
+    }
+    read_wires
+    puts [format "Hold: round %d of clock swaps undone (%d cells, setup %.1f ps, %d misses against %d)" \
+      $round [dict size $candidates] $setup_worst $left $misses]
+    break
+  }
+  dict for {name masters} $candidates {
+    if { [dict exists $clock_swaps $name] } {
+      dict set clock_swaps $name [list [lindex [dict get $clock_swaps $name] 0] [lindex $masters 1]]
+    } else {
+      dict set clock_swaps $name $masters
+    }
+  }
+  puts [format "Hold: round %d swapped %d clock buffers, %d misses left, setup %.1f ps" \
+    $round [dict size $candidates] $left $setup_worst]
+}
+dict for {name change} $clock_swaps {
+  puts "Hold: clock buffer $name $change"
+}
+
 set after [llength [hold_paths]]
 puts "Hold: [dict size $swapped] cells swapped to a slower threshold, $kept_back swaps undone for setup"
 dict for {name change} $swapped {
@@ -389,6 +503,9 @@ dict for {name change} $swapped {
   puts $swaps [list replace_cell $name [lindex $change 1]]
 }
 dict for {name change} $delayed {
+  puts $swaps [list replace_cell $name [lindex $change 1]]
+}
+dict for {name change} $clock_swaps {
   puts $swaps [list replace_cell $name [lindex $change 1]]
 }
 close $swaps
