@@ -551,10 +551,22 @@ of them where their flops come out more than 12 ps before the ungated
 flops.
 
 The fourteen macro clock pins are taken off the net before the tree is
-built. Each macro then gets a buffer beside its clock pins, fed through a
-repeater from the tree level at which the macro comes out nearest its
-target, starting from the net above the nearest leaf. The target leads
-the mean of the ungated flops by 25 ps at SS. The lead is chosen from the
+built. Each macro then gets a clock path of its own: a buffer beside its
+clock pins, legalized before any estimate, fed by a repeater halfway and
+by a repeater at the driver of the tree net that it takes its clock
+from. That net is first the one above the leaf nearest the macro, and
+the path moves up the tree while the macro comes out more than 12 ps
+late on the mean of its offsets at SS and FF, but never onto the delay
+chain that the tree builder puts above the register root. The target
+leads the mean of the ungated flops by 25 ps at each corner. A macro's
+clock path has more wire than the registers' and so speeds up less from
+SS to FF; aiming at the mean of the two offsets keeps the macro inside
+the window at both corners. The overflow macros' clock pins face
+corridors without rows, so their buffers stand about 44 um from the
+pins. Private paths keep the register root's net short: with the
+repeaters on its far pins, as in runs release_01 and release_02, it
+spanned 170 um and its wire delay made every macro on it late at FF
+(run release_03, section 3). The lead is chosen from the
 setup slack that the routed block of run route_02 measured on each side
 of the macros, given in the following table. Every macro input needs
 50 ps of hold, so an early macro clock moves read-side slack, of which

@@ -373,10 +373,11 @@ dict for {name change} $delayed {
 # and the lowest of the launch branch its slower twin. Twins have the same
 # footprint and pins, so no wire moves. A round is kept only while the
 # worst setup slack stays above 10 ps at SS and the misses fall, and
-# undone in full otherwise. In release_03 the tree's estimate at global
-# route had put 9 scan hops from the write port's gated hold registers and
-# 42 inputs of one cell macro, whose clock path of its own runs 120 um,
-# above 8 ps of hold, and the extraction read them at -10.2 to -0.1 ps.
+# undone in full otherwise. In release_03 global route's estimate had put
+# every hold path at +10.0 ps or more, and the extraction read 9 scan hops
+# from the write port's gated hold registers and 42 inputs of one cell
+# macro, whose clock path of its own has 240 um of wire, at -10.2 to
+# -0.1 ps.
 proc clock_input { inst } {
   foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
     if { [get_property $pin lib_pin_name] in {A CLK clk} } {
