@@ -30,7 +30,7 @@ Macros                     10 SRAM and 2 register-file macros
 =========================  ==========================================
 
 Figures in sections 2 to 4 and 6 are read from the views that ``make views``
-wrote in run release_02, the build of record of release 1.0, and the
+wrote in run release_03, the build of record of release 1.0, and the
 sign-off figures of sections 4 and 7 come from the same run.
 
 2 Pins
@@ -126,21 +126,23 @@ that arrives at them. Its constraints add the 20 ps to the uncertainty of
 every path between the two clocks.
 
 The insertion delays from each clock pin to the block's sinks are given
-in the following table, in ps, from the clock report of run release_02
+in the following table, in ps, from the clock report of run release_03
 (``scripts/clock_report.tcl``) on sign-off's extracted parasitics. They
-are the shortest and longest clock paths to registers and macros, and
-those of ``pbuf_eco`` differ by less than 1 ps.
+are the shortest and longest clock paths to registers and macros.
 
 =========  ===================  ===================
 Corner     ``core_clk``         ``reg_clk``
 =========  ===================  ===================
-SS         263.2 to 367.9       335.6 to 343.0
-FF         157.4 to 236.7       193.2 to 200.6
+SS         286.5 to 379.8       307.8 to 318.5
+FF         166.5 to 231.8       177.0 to 186.1
 =========  ===================  ===================
 
-At SS the mean ``core_clk`` register latency is 330.3 ps, the macros'
-302.8 ps and the ``reg_clk`` registers' 339.7 ps. The macros are planned
+At SS the mean ``core_clk`` register latency is 323.2 ps, the macros'
+298.1 ps and the ``reg_clk`` registers' 314.9 ps. The macros are planned
 25 ps ahead of the registers (*Efate-PBUF specification*, section 8).
+The routed repair swaps some clock buffers to another threshold of the
+same footprint where a hold path has no data cell left to slow
+(run release_03, section 5); the figures include those swaps.
 
 5 Resets
 ========
@@ -214,26 +216,26 @@ the clock edge at the clock pin, so the block's own insertion delay is
 included. The worst values per interface are given in the following table,
 in ps, with output delays at a 4 fF load, as ``scripts/view_figures.py``
 reads them from the models of ``pbuf``. Those of ``pbuf_eco`` differ by
-0.6 ps at most (``eg_credit`` setup, -71.5 ps at SS). Hold times at the inputs are
+1.5 ps at most (``eg_credit`` hold, 203.8 ps at SS). Hold times at the inputs are
 positive because the clock reaches the port registers through the block's
 tree.
 
 ===========================  ===============  ========  ========  ========
 Ports                        Figure           SS        TT        FF
 ===========================  ===============  ========  ========  ========
-``wr_*`` inputs              setup            75.0      28.8      8.4
-                             hold             211.2     167.3     142.0
-``eg_credit``                setup            -70.9     -73.1     -73.7
-                             hold             203.9     161.8     136.3
-``core_rst_n``               setup            -122.5    -110.3    -100.4
-                             hold             198.1     156.8     133.6
-``s_axil_*`` inputs          setup            -19.8     -41.7     -48.1
-                             hold             241.1     185.5     151.1
-``reg_rst_n``                setup            -168.0    -139.8    -117.1
-                             hold             237.8     180.6     146.3
-``rd_*`` outputs             clock to output  556.8     392.2     300.5
-``wr_credit``                clock to output  602.3     422.8     322.9
-``s_axil_*`` outputs         clock to output  548.0     387.4     296.8
+``wr_*`` inputs              setup            60.7      17.1      -1.2
+                             hold             199.6     162.8     140.0
+``eg_credit``                setup            -69.3     -74.9     -76.0
+                             hold             202.3     162.4     137.1
+``core_rst_n``               setup            -114.0    -106.9    -98.8
+                             hold             188.6     154.0     132.6
+``s_axil_*`` inputs          setup            -16.0     -35.4     -40.4
+                             hold             219.0     169.5     137.4
+``reg_rst_n``                setup            -152.3    -125.9    -106.2
+                             hold             220.6     167.7     134.5
+``rd_*`` outputs             clock to output  549.4     390.2     299.9
+``wr_credit``                clock to output  462.7     340.9     273.5
+``s_axil_*`` outputs         clock to output  562.6     392.6     296.0
 ===========================  ===============  ========  ========  ========
 
 The models describe the ``func`` mode. Scan ports are timed at the chip
@@ -244,28 +246,31 @@ from the ``shift`` constraints.
 
 Power at the sustained workload, with the bench's activity on the routed
 block, is given in the following table from the sign-off ``power`` check
-of run release_02. The macro figure is the sum of the specification's
-estimates (12 mW per 256x256, 5 mW per 64x256 and 3 mW per 128x64 macro),
-not a measurement.
+of run release_03. The macros have typical views only, and their figures
+are estimates: sign-off adds the specification's 112 mW (12 mW per
+256x256, 5 mW per 64x256 and 3 mW per 128x64 macro) to what their
+Liberty views give.
 
 =================================  ==========
 Part                               Power
 =================================  ==========
-Macros (estimate)                  112 mW
-Standard cells and wires           66.5 mW
-Total                              178.5 mW
+Macros (estimate)                  149.8 mW
+Sequential cells                   10.9 mW
+Combinational cells                11.1 mW
+Clock network                      6.4 mW
+Total                              178.2 mW
 =================================  ==========
 
 The static drop limit is 3% per rail, and it holds for the sum of the
 chip's drop and the block's. The block's own drop, from the crossings of
 section 3 to its cells, is given in the following table from the sign-off
-``ir`` check of run release_02, the same in both revisions. What remains of the 3% is the limit for the
+``ir`` check of run release_03, the same in both revisions. What remains of the 3% is the limit for the
 chip's grid from the bumps to those crossings.
 
 =======  ==============  ==================  ========================
 Rail     Block drop      Block drop (worst)  Left to the chip's grid
 =======  ==============  ==================  ========================
-VDD      2.07%           14.5 mV             0.93%
+VDD      2.08%           14.5 mV             0.92%
 VSS      1.98%           13.9 mV             1.02%
 =======  ==============  ==================  ========================
 
@@ -364,17 +369,19 @@ their views, and runs the sign-off command and the own checks on each.
 10 Open items
 =============
 
-In its build of record, run release_02, the sign-off command passes
+In its build of record, run release_03, the sign-off command passes
 both revisions (SIGNOFF PASS), and the views of both revisions were
-built and read back (41 of 41 each). Two of the project's own targets
-are missed, so the release is not complete. The following items stay
-open in both revisions unless one is named.
+built and read back. One of the project's own targets is missed, so the
+release is not complete. The following items stay open.
 
-- The clock pin of overflow slice 1 arrives 68.6 ps later at FF than
-  the planned lead allows, against a window of 53.3 ps. At SS every macro
-  is inside it. Sign-off's timing, which passes, includes that arrival.
-- The selector loop of ``pbuf`` has 105.3 ps of setup slack at SS against
-  the 150 ps reserve. ``pbuf_eco`` meets timing with 105.2 ps.
+- The selector loop of ``pbuf`` has 102.4 ps of setup slack at SS against
+  the 150 ps reserve that the ECO was to keep. ``pbuf_eco`` meets timing
+  with the ECO in place.
+- The hold slack at FF is small: +2.3 ps in ``pbuf`` and +0.8 ps in
+  ``pbuf_eco``, on a scan hop inside the block. The chip's timing reads
+  the block with the chip's parasitics and clock around it, and hold can
+  come out a few ps worse there than for the block alone; the chip's
+  timing has to confirm it with the views of section 8 or flat.
 - A first cell dropped for lack of space leaves its packet open, so the
   rest of the packet leaves without its first cell. This happens only
   when the crossbar sends without a credit.

@@ -198,3 +198,13 @@ placement and without taps and fillers after routing.
      - 0
      - 8,115 (pbuf), 8,122 (pbuf_eco)
      - 61,280 (pbuf), 61,339 (pbuf_eco)
+   * - `release_03 <release_03.rst>`_
+     - b9fad71, 1793bd1
+     - both revisions to GDS, views, both sign-off runs (PASS), own checks
+     - +29.9 (pbuf), +27.4 (pbuf_eco)
+     - 0
+     - +2.3 (pbuf), +0.8 (pbuf_eco)
+     - 0
+     - 0
+     - 7,992 (pbuf), 7,999 (pbuf_eco)
+     - 59,506 (pbuf), 59,565 (pbuf_eco), sign-off's count

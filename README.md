@@ -7,54 +7,54 @@ alternate cycles, and a 64-cell overflow store, keeps a linked list per
 queue, and returns one cell per cycle to the egress pipeline of four 100GbE
 ports. It is one flat level in ASAP7 at 937.5 MHz, with twelve SRAM macros.
 
-![Routed pbuf](runs/release_02.png)
+![Routed pbuf](runs/release_03.png)
 
-Release 1.0 is the build of record [release_02](runs/release_02.rst). In a
+Release 1.0 is the build of record [release_03](runs/release_03.rst). In a
 fresh clone with an empty build folder, `make signoff
 SIGNOFF_ARGS=--record FLOW_THREADS=12` built the base revision to GDS, made
 the ECO revision from its routed database, built the views of both and
-ran the sign-off command and the own checks on each. It was started four
-times, at commits d34dfd6, d55c906, 88f0d62 and a42c5f3, each time from
-the stages whose inputs had changed (release_02 section 1); the last
-start ran to the end at commit a42c5f3. Later commits change documents,
-records and pending reasons only.
+ran the sign-off command and the own checks on each. It was started
+twice: at commit b9fad71, whose routed repair left 51 hold misses, so
+that the run was stopped in the ECO's detailed route, and at commit
+1793bd1, whose routed repair also swaps clock buffers, from the routed
+repair to the end (release_03 section 1). Later commits change documents, records, pending
+reasons and one comment only.
 
 The sign-off command passes both revisions: **SIGNOFF PASS** for `pbuf`
-(28 checks passed) and for `pbuf_eco` (29 checks passed). Two of the
-project's own targets, which the command does not measure, are missed,
-so the release is not complete and `signoff run --release` was not run:
+(28 checks passed) and for `pbuf_eco` (29 checks passed). One of the
+project's own targets, which the command does not measure, is missed, so
+the design is not signed off as a release and `signoff run --release`
+was not run:
 
-- Selector loop reserve of the base: 105.3 ps of setup slack at SS
+- Selector loop reserve of the base: 102.4 ps of setup slack at SS
   against 150 ps.
-- Clock report: the clock pin of overflow slice 1 is 68.6 ps later at FF
-  than its planned arrival, against a window of 53.3 ps.
 
 ## Targets and results
 
-The figures below come from release_02. Slack is from sign-off's
+The figures below come from release_03. Slack is from sign-off's
 extracted parasitics. Paths that touch a macro rest on the macros'
 typical-only views and are estimates.
 
 | Target | Specification | `pbuf` | `pbuf_eco` | Measured by |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.0667 ns, setup slack >= 0 | +8.6 ps in func, +5.54 ns in shift | +8.0 ps in func, +5.54 ns in shift | sign-off `slack` |
-| Hold at FF | >= 0 | +1.8 ps | +1.6 ps | sign-off `slack` |
-| Selector loop at SS | >= 150 ps in the base for the ECO, >= 0 after it | **105.3 ps** | 105.2 ps | `scripts/loop_report.tcl`, pending |
+| Core clock at SS 0.63 V 100 C | 1.0667 ns, setup slack >= 0 | +29.9 ps in func, +5.56 ns in shift | +27.4 ps in func, +5.56 ns in shift | sign-off `slack` |
+| Hold at FF | >= 0 | +2.3 ps | +0.8 ps | sign-off `slack` |
+| Selector loop at SS | >= 150 ps in the base for the ECO, >= 0 after it | **102.4 ps** | 102.7 ps | `scripts/loop_report.tcl`, pending |
 | Throughput, sustained workload | >= 0.95 cells per cycle | 1.000 | 1.000 | bench `test=workload` |
 | Read latency from the pick | <= 5 cycles | 4 | 4 | bench `test=latency` |
 | One active class per port | >= 0.834 cells per cycle (400 Gb/s) | 0.8662 | 0.8609 | bench `test=one_class` (lowest of random and port-order arrivals at both crossbar delays) |
 | Incast priority | overflow head wins over equal-class half heads only above 48 cells | -- | pass | bench `test=overflow` of the patched bench |
-| Cells | about 54,000 as placed (planned at 49,000, corrected at RTL freeze) | 54,492 synthesized, 61,514 placed with taps, 61,280 routed | 54,552 synthesized, 61,339 routed | sign-off `size`, `placement` |
+| Cells | about 54,000 as placed (planned at 49,000, corrected at RTL freeze) | 54,492 synthesized, 61,540 placed with taps, 59,506 in sign-off's routed count | 54,552 synthesized, 59,565 in sign-off's routed count | sign-off `size`, `placement` |
 | ECO size | <= 300 cells added or moved, macros and clock tree frozen | -- | 59 added, 0 moved, frozen items unchanged | sign-off `frozen`, `goals` |
-| SLVT share | <= 32% of cells | 5.8% | 5.9% | `scripts/cell_report.py` on the routed netlist |
+| SLVT share | <= 32% of cells | 6.0% | 6.1% | `scripts/cell_report.py` on the routed netlist |
 | Outline and utilization | 64,700 um2 at most, near 1.2:1, 53 +/- 1% at the start of placement | 277.29 x 233.28 um die (64,686 um2), core 1.192:1, 53.5% | same outline | `scripts/check_floorplan.py` (21 of 21, and 19 of 19 without the room items) |
 | Pins | all on the south edge, crossbar order | pass | pass, pins and order frozen | `scripts/check_floorplan.py`, `scripts/check_views.py`, sign-off `frozen` |
 | Signal layers | M1 to M7 | M2 to M7, 0 routing violations | M2 to M7, 0 routing violations | sign-off `routing` |
 | Scan | 16 chains, one clock each, full scan | 593 to 594 flops on core_clk, 341 on reg_clk, shift passes | chain 8 grows to 594, shift passes | `scripts/scan_shift.py` |
-| Clock trees | macros 25 ps ahead of the flops (window 53.3 ps), reg_clk within 15 ps of core_clk | **one macro pin 68.6 ps late at FF**; reg_clk 339.7 ps against core_clk 330.3 ps at SS | **same macro pin, 68.7 ps late at FF** | `scripts/clock_report.tcl`, pending |
-| Clock pin slew | <= 60 ps at TT | 37.7 ps | 37.7 ps | sign-off `clocks` |
-| Static IR drop | <= 3% per rail | VDD 2.07%, VSS 1.98% | VDD 2.07%, VSS 1.98% | sign-off `ir` |
-| Power | recorded | 178.5 mW at TT on the sustained workload, of which 112 mW are macro estimates | 178.5 mW | sign-off `power` |
+| Clock trees | macros 25 ps ahead of the flops (window 53.3 ps), reg_clk within 15 ps of core_clk | pass: macro pins -11.7 to +20.4 ps from their target at SS, -0.3 to +34.4 ps at FF; reg_clk 314.9 ps against core_clk 323.2 ps at SS | pass: -12.2 to +21.1 ps at SS, -0.5 to +34.0 ps at FF | `scripts/clock_report.tcl` |
+| Clock pin slew | <= 60 ps at TT | 32.4 ps | 32.4 ps | sign-off `clocks` |
+| Static IR drop | <= 3% per rail | VDD 2.08%, VSS 1.98% | VDD 2.08%, VSS 1.98% | sign-off `ir` |
+| Power | recorded | 178.2 mW at TT on the sustained workload, of which sign-off puts 149.8 mW in the macros, an estimate from their Liberty views and the specification's figures | 178.2 mW | sign-off `power` |
 | DRC, LVS | clean | pass, pass | pass, pass | sign-off `drc`, `lvs` |
 | Four-state reset | no control output unknown after reset | pass, 443 cycles | pass, 443 cycles | `scripts/reset_sim.sh` |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | built, 41 of 41 read back | built, 41 of 41 read back | `make views` |
@@ -100,15 +100,27 @@ Closed:
   clock leading the flops, timing repair with the trees and at global
   route, detailed route, the repair stage on the routed block, fill and
   GDS.
+- Repeatable synthesis (release_03 section 2): the buffers that synthesis
+  puts on connections are named after the nets they drive, so the
+  netlist no longer changes from run to run; five syntheses gave the
+  same netlist.
 - The ECO revision `pbuf_eco` (doc/spec.rst section 11): patches in eco/
   applied to a copy of the sources, its function checks, and
   `flow/eco.tcl` and `flow/eco_route.tcl` on the base's routed database
   (59 cells added, none moved, detailed route to no violations).
 - Hand-off views of both revisions, read back, and the integration notes.
-- Hold at FF in both revisions (release_02): the repair stages now read
-  the constraints after their wire estimate, so the port budgets count
-  from the same register as in sign-off, and the routed repair gives a
-  hold buffer without threshold moves the delay cell of the same size.
+- Hold at FF in both revisions (+2.3 ps in `pbuf`, +0.8 ps in `pbuf_eco`, release_03): the repair stages
+  read the constraints after their wire estimate, so the port budgets
+  count from the same register as in sign-off; the routed repair gives a
+  hold buffer without threshold moves the delay cell of the same size,
+  and where no data-side cell is left, swaps clock buffers of the
+  capture and launch branches to their faster and slower threshold twins
+  (release_03 section 5).
+- The clock report in both revisions (release_03): every macro clock
+  pin lies inside the window at SS and FF, since each macro's clock now
+  takes a path of its own from the tree (release_03 section 3).
+- Every stage, the ECO and view stages included, is redone when the
+  content of its inputs changes, not their dates.
 - Own checks on both revisions: the four-state reset simulation, the scan
   shift simulation through all 16 chains, the clock report, the selector
   loop report, the cell and SLVT report, the floorplan and scan check and
@@ -117,37 +129,36 @@ Closed:
 
 Open:
 
-- The selector loop keeps 105.3 ps of setup slack at SS in the base
-  against the 150 ps reserve (pending). The ECO, with its cells in
-  place, keeps 105.2 ps, so it meets timing without the full reserve.
-  Six attempts are recorded: the two-turn overflow term
-  ([place_02](runs/place_02.rst)), the loop restructuring
-  ([place_04](runs/place_04.rst)), the prefetch with ABC mapped at
-  600 ps ([place_05](runs/place_05.rst)), [route_03](runs/route_03.rst)
-  (92.7 ps), release_01 (129.0 ps) and release_02. Placement gives the
-  same 145.9 ps in release_01 and release_02; the routed figure moved
-  with the repairs after it.
-- The clock pin of overflow slice 1 is 68.6 ps later at FF than the
-  planned 25 ps lead allows, against a window of 53.3 ps, and 36.5 ps
-  late at SS, inside the window (pending). The cause is traced
-  (release_02 section 4): the overflow macros' clock pins face corridors
-  without rows, so their clock buffers are legalized 44 um away, after
-  the tree script has estimated their latency. One attempt, judged at
-  the tree, made every register 44 ps later and was reverted.
+- The selector loop keeps 102.4 ps of setup slack at SS in the base
+  against the 150 ps reserve (pending). Seven attempts are recorded: the
+  two-turn overflow term ([place_02](runs/place_02.rst)), the loop
+  restructuring ([place_04](runs/place_04.rst)), the prefetch with ABC
+  mapped at 600 ps ([place_05](runs/place_05.rst)),
+  [route_03](runs/route_03.rst) (92.7 ps), release_01 (129.0 ps),
+  release_02 (105.3 ps) and release_03 (102.4 ps). The loop read
+  145.9 ps at placement in release_02 and 105.4 ps in release_03, from
+  the same logic with differently named buffers, so its margin follows
+  the placer's run.
 - Release 1.0 was not built by one uninterrupted `make signoff`: the
-  run in a fresh clone was started four times, each from the stages
-  whose inputs had changed (release_02 section 1).
+  run in a fresh clone was started twice, the second time from the
+  routed repair after its change (release_03 section 1). The stages that
+  the second start kept follow from inputs that did not change.
 - The ECO's detailed route stopped once with DRT-1231 on an untouched
-  net in both release builds, and the make rule's second attempt, with
-  that net unrouted too, converged. Each attempt takes about 20 minutes
-  on twelve threads, because the router visits the whole block in its
-  first passes.
+  net in all three release builds, and the make rule's second attempt,
+  with that net unrouted too, converged. Each attempt took 35 to 40
+  minutes in release_03 on twelve threads.
+- The midway repeater of a macro's clock path does not stand halfway
+  between its repeater and its buffer (94 and 145 um for one cell
+  macro, release_03 section 5); why was not traced.
+- The hold slack of the block at FF is small (+2.3 ps in `pbuf`,
+  +0.8 ps in `pbuf_eco`). Timed flat
+  inside the chip, with the chip's own parasitics around the block,
+  hold can come out a few ps worse than for the block alone, so the
+  chip's flat timing has to confirm it (doc/integration.rst section 10).
 - A first cell dropped for lack of space leaves its packet open, so the
   rest of such a packet leaves without its first cell. This happens only
   when the crossbar sends without a credit, and is kept as the interface
   states.
-- The ECO stages are redone by file dates, not by the content of their
-  inputs as the base stages are.
 
 ## RTL freeze
 
