@@ -30,7 +30,7 @@ Macros                     10 SRAM and 2 register-file macros
 =========================  ==========================================
 
 Figures in sections 2 to 4 and 6 are read from the views that ``make views``
-wrote in run release_03, the build of record of release 1.0, and the
+wrote in run release_04, the build of record of release 1.0, and the
 sign-off figures of sections 4 and 7 come from the same run.
 
 2 Pins
@@ -126,23 +126,23 @@ that arrives at them. Its constraints add the 20 ps to the uncertainty of
 every path between the two clocks.
 
 The insertion delays from each clock pin to the block's sinks are given
-in the following table, in ps, from the clock report of run release_03
+in the following table, in ps, from the clock report of run release_04
 (``scripts/clock_report.tcl``) on sign-off's extracted parasitics. They
 are the shortest and longest clock paths to registers and macros.
 
 =========  ===================  ===================
 Corner     ``core_clk``         ``reg_clk``
 =========  ===================  ===================
-SS         286.5 to 379.8       307.8 to 318.5
-FF         166.5 to 231.8       177.0 to 186.1
+SS         285.5 to 376.6       307.6 to 318.0
+FF         166.1 to 230.1       176.8 to 185.7
 =========  ===================  ===================
 
-At SS the mean ``core_clk`` register latency is 323.2 ps, the macros'
-298.1 ps and the ``reg_clk`` registers' 314.9 ps. The macros are planned
+At SS the mean ``core_clk`` register latency is 323.0 ps, the macros'
+298.1 ps and the ``reg_clk`` registers' 314.3 ps. The macros are planned
 25 ps ahead of the registers (*Efate-PBUF specification*, section 8).
 The routed repair swaps some clock buffers to another threshold of the
 same footprint where a hold path has no data cell left to slow
-(run release_03, section 5); the figures include those swaps.
+(run release_04, section 3); the figures include those swaps.
 
 5 Resets
 ========
@@ -216,26 +216,26 @@ the clock edge at the clock pin, so the block's own insertion delay is
 included. The worst values per interface are given in the following table,
 in ps, with output delays at a 4 fF load, as ``scripts/view_figures.py``
 reads them from the models of ``pbuf``. Those of ``pbuf_eco`` differ by
-1.5 ps at most (``eg_credit`` hold, 203.8 ps at SS). Hold times at the inputs are
+0.9 ps at most (``core_rst_n`` hold, 190.8 ps at SS). Hold times at the inputs are
 positive because the clock reaches the port registers through the block's
 tree.
 
 ===========================  ===============  ========  ========  ========
 Ports                        Figure           SS        TT        FF
 ===========================  ===============  ========  ========  ========
-``wr_*`` inputs              setup            60.7      17.1      -1.2
-                             hold             199.6     162.8     140.0
-``eg_credit``                setup            -69.3     -74.9     -76.0
-                             hold             202.3     162.4     137.1
-``core_rst_n``               setup            -114.0    -106.9    -98.8
-                             hold             188.6     154.0     132.6
-``s_axil_*`` inputs          setup            -16.0     -35.4     -40.4
-                             hold             219.0     169.5     137.4
-``reg_rst_n``                setup            -152.3    -125.9    -106.2
-                             hold             220.6     167.7     134.5
-``rd_*`` outputs             clock to output  549.4     390.2     299.9
-``wr_credit``                clock to output  462.7     340.9     273.5
-``s_axil_*`` outputs         clock to output  562.6     392.6     296.0
+``wr_*`` inputs              setup            58.1      14.9      -3.3
+                             hold             197.7     161.9     139.1
+``eg_credit``                setup            -60.5     -69.8     -72.7
+                             hold             203.8     163.6     138.0
+``core_rst_n``               setup            -115.1    -107.9    -99.8
+                             hold             189.9     155.1     133.7
+``s_axil_*`` inputs          setup            -13.3     -33.1     -38.8
+                             hold             217.8     168.6     136.7
+``reg_rst_n``                setup            -150.4    -124.6    -105.2
+                             hold             218.7     166.4     133.4
+``rd_*`` outputs             clock to output  548.4     389.8     299.7
+``wr_credit``                clock to output  463.9     341.6     273.4
+``s_axil_*`` outputs         clock to output  565.6     394.8     297.6
 ===========================  ===============  ========  ========  ========
 
 The models describe the ``func`` mode. Scan ports are timed at the chip
@@ -246,7 +246,7 @@ from the ``shift`` constraints.
 
 Power at the sustained workload, with the bench's activity on the routed
 block, is given in the following table from the sign-off ``power`` check
-of run release_03. The macros have typical views only, and their figures
+of run release_04. The macros have typical views only, and their figures
 are estimates: sign-off adds the specification's 112 mW (12 mW per
 256x256, 5 mW per 64x256 and 3 mW per 128x64 macro) to what their
 Liberty views give.
@@ -256,7 +256,7 @@ Part                               Power
 =================================  ==========
 Macros (estimate)                  149.8 mW
 Sequential cells                   10.9 mW
-Combinational cells                11.1 mW
+Combinational cells                11.0 mW
 Clock network                      6.4 mW
 Total                              178.2 mW
 =================================  ==========
@@ -264,7 +264,7 @@ Total                              178.2 mW
 The static drop limit is 3% per rail, and it holds for the sum of the
 chip's drop and the block's. The block's own drop, from the crossings of
 section 3 to its cells, is given in the following table from the sign-off
-``ir`` check of run release_03, the same in both revisions. What remains of the 3% is the limit for the
+``ir`` check of run release_04, the same in both revisions. What remains of the 3% is the limit for the
 chip's grid from the bumps to those crossings.
 
 =======  ==============  ==================  ========================
@@ -369,15 +369,15 @@ their views, and runs the sign-off command and the own checks on each.
 10 Open items
 =============
 
-In its build of record, run release_03, the sign-off command passes
+In its build of record, run release_04, the sign-off command passes
 both revisions (SIGNOFF PASS), and the views of both revisions were
 built and read back. One of the project's own targets is missed, so the
 release is not complete. The following items stay open.
 
-- The selector loop of ``pbuf`` has 102.4 ps of setup slack at SS against
+- The selector loop of ``pbuf`` has 102.3 ps of setup slack at SS against
   the 150 ps reserve that the ECO was to keep. ``pbuf_eco`` meets timing
   with the ECO in place.
-- The hold slack at FF is small: +2.3 ps in ``pbuf`` and +0.8 ps in
+- The hold slack at FF is almost zero: +0.04 ps in ``pbuf`` and +0.02 ps in
   ``pbuf_eco``, on a scan hop inside the block. The chip's timing reads
   the block with the chip's parasitics and clock around it, and hold can
   come out a few ps worse there than for the block alone; the chip's

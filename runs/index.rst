@@ -208,3 +208,13 @@ placement and without taps and fillers after routing.
      - 0
      - 7,992 (pbuf), 7,999 (pbuf_eco)
      - 59,506 (pbuf), 59,565 (pbuf_eco), sign-off's count
+   * - `release_04 <release_04.rst>`_
+     - 57f7b9a
+     - both revisions to GDS, views, both sign-off runs (PASS), own checks, in one make signoff
+     - +27.4 (pbuf), +24.3 (pbuf_eco)
+     - 0
+     - +0.04 (pbuf), +0.02 (pbuf_eco)
+     - 0
+     - 0
+     - 7,992 (pbuf), 7,999 (pbuf_eco)
+     - 59,504 (pbuf), 59,563 (pbuf_eco), sign-off's count

@@ -7,18 +7,15 @@ alternate cycles, and a 64-cell overflow store, keeps a linked list per
 queue, and returns one cell per cycle to the egress pipeline of four 100GbE
 ports. It is one flat level in ASAP7 at 937.5 MHz, with twelve SRAM macros.
 
-![Routed pbuf](runs/release_03.png)
+![Routed pbuf](runs/release_04.png)
 
-Release 1.0 is the build of record [release_03](runs/release_03.rst). In a
-fresh clone with an empty build folder, `make signoff
-SIGNOFF_ARGS=--record FLOW_THREADS=12` built the base revision to GDS, made
-the ECO revision from its routed database, built the views of both and
-ran the sign-off command and the own checks on each. It was started
-twice: at commit b9fad71, whose routed repair left 51 hold misses, so
-that the run was stopped in the ECO's detailed route, and at commit
-1793bd1, whose routed repair also swaps clock buffers, from the routed
-repair to the end (release_03 section 1). Later commits change documents, records, pending
-reasons and one comment only.
+Release 1.0 is the build of record [release_04](runs/release_04.rst). In a
+fresh clone of commit 57f7b9a with an empty build folder, one
+uninterrupted `make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12`
+(5 hours 8 minutes) built the base revision to GDS, made the ECO revision
+from its routed database, built the views of both and ran the sign-off
+command and the own checks on each. Later commits change documents and
+records only.
 
 The sign-off command passes both revisions: **SIGNOFF PASS** for `pbuf`
 (28 checks passed) and for `pbuf_eco` (29 checks passed). One of the
@@ -26,33 +23,36 @@ project's own targets, which the command does not measure, is missed, so
 the design is not signed off as a release and `signoff run --release`
 was not run:
 
-- Selector loop reserve of the base: 102.4 ps of setup slack at SS
+- Selector loop reserve of the base: 102.3 ps of setup slack at SS
   against 150 ps.
+
+Hold at FF passes with almost no margin (+0.04 ps in `pbuf`, +0.02 ps in
+`pbuf_eco`), so the chip's timing has to confirm it (open items below).
 
 ## Targets and results
 
-The figures below come from release_03. Slack is from sign-off's
+The figures below come from release_04. Slack is from sign-off's
 extracted parasitics. Paths that touch a macro rest on the macros'
 typical-only views and are estimates.
 
 | Target | Specification | `pbuf` | `pbuf_eco` | Measured by |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.0667 ns, setup slack >= 0 | +29.9 ps in func, +5.56 ns in shift | +27.4 ps in func, +5.56 ns in shift | sign-off `slack` |
-| Hold at FF | >= 0 | +2.3 ps | +0.8 ps | sign-off `slack` |
-| Selector loop at SS | >= 150 ps in the base for the ECO, >= 0 after it | **102.4 ps** | 102.7 ps | `scripts/loop_report.tcl`, pending |
+| Core clock at SS 0.63 V 100 C | 1.0667 ns, setup slack >= 0 | +27.4 ps in func, +5.56 ns in shift | +24.3 ps in func, +5.56 ns in shift | sign-off `slack` |
+| Hold at FF | >= 0 | +0.04 ps | +0.02 ps | sign-off `slack` |
+| Selector loop at SS | >= 150 ps in the base for the ECO, >= 0 after it | **102.3 ps** | 102.6 ps | `scripts/loop_report.tcl`, pending |
 | Throughput, sustained workload | >= 0.95 cells per cycle | 1.000 | 1.000 | bench `test=workload` |
 | Read latency from the pick | <= 5 cycles | 4 | 4 | bench `test=latency` |
 | One active class per port | >= 0.834 cells per cycle (400 Gb/s) | 0.8662 | 0.8609 | bench `test=one_class` (lowest of random and port-order arrivals at both crossbar delays) |
 | Incast priority | overflow head wins over equal-class half heads only above 48 cells | -- | pass | bench `test=overflow` of the patched bench |
-| Cells | about 54,000 as placed (planned at 49,000, corrected at RTL freeze) | 54,492 synthesized, 61,540 placed with taps, 59,506 in sign-off's routed count | 54,552 synthesized, 59,565 in sign-off's routed count | sign-off `size`, `placement` |
+| Cells | about 54,000 as placed (planned at 49,000, corrected at RTL freeze) | 54,492 synthesized, 61,540 placed with taps, 59,504 in sign-off's routed count | 54,552 synthesized, 59,563 in sign-off's routed count | sign-off `size`, `placement` |
 | ECO size | <= 300 cells added or moved, macros and clock tree frozen | -- | 59 added, 0 moved, frozen items unchanged | sign-off `frozen`, `goals` |
 | SLVT share | <= 32% of cells | 6.0% | 6.1% | `scripts/cell_report.py` on the routed netlist |
 | Outline and utilization | 64,700 um2 at most, near 1.2:1, 53 +/- 1% at the start of placement | 277.29 x 233.28 um die (64,686 um2), core 1.192:1, 53.5% | same outline | `scripts/check_floorplan.py` (21 of 21, and 19 of 19 without the room items) |
 | Pins | all on the south edge, crossbar order | pass | pass, pins and order frozen | `scripts/check_floorplan.py`, `scripts/check_views.py`, sign-off `frozen` |
 | Signal layers | M1 to M7 | M2 to M7, 0 routing violations | M2 to M7, 0 routing violations | sign-off `routing` |
 | Scan | 16 chains, one clock each, full scan | 593 to 594 flops on core_clk, 341 on reg_clk, shift passes | chain 8 grows to 594, shift passes | `scripts/scan_shift.py` |
-| Clock trees | macros 25 ps ahead of the flops (window 53.3 ps), reg_clk within 15 ps of core_clk | pass: macro pins -11.7 to +20.4 ps from their target at SS, -0.3 to +34.4 ps at FF; reg_clk 314.9 ps against core_clk 323.2 ps at SS | pass: -12.2 to +21.1 ps at SS, -0.5 to +34.0 ps at FF | `scripts/clock_report.tcl` |
-| Clock pin slew | <= 60 ps at TT | 32.4 ps | 32.4 ps | sign-off `clocks` |
+| Clock trees | macros 25 ps ahead of the flops (window 53.3 ps), reg_clk within 15 ps of core_clk | pass: macro pins -12.5 to +16.2 ps from their target at SS, -0.9 to +41.2 ps at FF; reg_clk 314.3 ps against core_clk 323.0 ps at SS | pass: -11.4 to +17.1 ps at SS, +0.3 to +41.8 ps at FF | `scripts/clock_report.tcl` |
+| Clock pin slew | <= 60 ps at TT | 31.9 ps | 31.9 ps | sign-off `clocks` |
 | Static IR drop | <= 3% per rail | VDD 2.08%, VSS 1.98% | VDD 2.08%, VSS 1.98% | sign-off `ir` |
 | Power | recorded | 178.2 mW at TT on the sustained workload, of which sign-off puts 149.8 mW in the macros, an estimate from their Liberty views and the specification's figures | 178.2 mW | sign-off `power` |
 | DRC, LVS | clean | pass, pass | pass, pass | sign-off `drc`, `lvs` |
@@ -100,23 +100,25 @@ Closed:
   clock leading the flops, timing repair with the trees and at global
   route, detailed route, the repair stage on the routed block, fill and
   GDS.
+- Release 1.0 built by one uninterrupted `make signoff` in a fresh
+  clone (release_04 section 1), both revisions SIGNOFF PASS.
 - Repeatable synthesis (release_03 section 2): the buffers that synthesis
   puts on connections are named after the nets they drive, so the
-  netlist no longer changes from run to run; five syntheses gave the
+  netlist no longer changes from run to run; six syntheses gave the
   same netlist.
 - The ECO revision `pbuf_eco` (doc/spec.rst section 11): patches in eco/
   applied to a copy of the sources, its function checks, and
   `flow/eco.tcl` and `flow/eco_route.tcl` on the base's routed database
   (59 cells added, none moved, detailed route to no violations).
 - Hand-off views of both revisions, read back, and the integration notes.
-- Hold at FF in both revisions (+2.3 ps in `pbuf`, +0.8 ps in `pbuf_eco`, release_03): the repair stages
+- Hold at FF in both revisions (+0.04 ps in `pbuf`, +0.02 ps in `pbuf_eco`, release_04; see the open items): the repair stages
   read the constraints after their wire estimate, so the port budgets
   count from the same register as in sign-off; the routed repair gives a
   hold buffer without threshold moves the delay cell of the same size,
   and where no data-side cell is left, swaps clock buffers of the
   capture and launch branches to their faster and slower threshold twins
   (release_03 section 5).
-- The clock report in both revisions (release_03): every macro clock
+- The clock report in both revisions (release_04): every macro clock
   pin lies inside the window at SS and FF, since each macro's clock now
   takes a path of its own from the tree (release_03 section 3).
 - Every stage, the ECO and view stages included, is redone when the
@@ -129,32 +131,49 @@ Closed:
 
 Open:
 
-- The selector loop keeps 102.4 ps of setup slack at SS in the base
+- The selector loop keeps 102.3 ps of setup slack at SS in the base
   against the 150 ps reserve (pending). Seven attempts are recorded: the
   two-turn overflow term ([place_02](runs/place_02.rst)), the loop
   restructuring ([place_04](runs/place_04.rst)), the prefetch with ABC
   mapped at 600 ps ([place_05](runs/place_05.rst)),
   [route_03](runs/route_03.rst) (92.7 ps), release_01 (129.0 ps),
-  release_02 (105.3 ps) and release_03 (102.4 ps). The loop read
-  145.9 ps at placement in release_02 and 105.4 ps in release_03, from
-  the same logic with differently named buffers, so its margin follows
-  the placer's run.
-- Release 1.0 was not built by one uninterrupted `make signoff`: the
-  run in a fresh clone was started twice, the second time from the
-  routed repair after its change (release_03 section 1). The stages that
-  the second start kept follow from inputs that did not change.
-- The ECO's detailed route stopped once with DRT-1231 on an untouched
-  net in all three release builds, and the make rule's second attempt,
-  with that net unrouted too, converged. Each attempt took 35 to 40
-  minutes in release_03 on twelve threads.
-- The midway repeater of a macro's clock path does not stand halfway
-  between its repeater and its buffer (94 and 145 um for one cell
-  macro, release_03 section 5); why was not traced.
-- The hold slack of the block at FF is small (+2.3 ps in `pbuf`,
-  +0.8 ps in `pbuf_eco`). Timed flat
-  inside the chip, with the chip's own parasitics around the block,
-  hold can come out a few ps worse than for the block alone, so the
-  chip's flat timing has to confirm it (doc/integration.rst section 10).
+  release_02 (105.3 ps) and release_03 (102.4 ps); release_04 gave
+  102.3 ps. The cause is in the flow (release_04 section 7): the repair
+  stages work only on paths below their own margins of 5 to 20 ps, so
+  the loop, at +105.4 ps at placement, is never worked on, and its
+  worst path keeps an AND3x1 at 186 ps of slew and a BUFx2 driving 21
+  loads. A trial that constrains the loop's register-to-register paths
+  180 ps tighter for each setup repair gave 201.6 ps at placement and
+  187.1 ps at global route, with worst setup +7.1 ps against +6.5 ps and
+  the same area; it was not carried to sign-off and is not in the flow.
+- Hold at FF has almost no margin: +0.04 ps in `pbuf` and +0.02 ps in
+  `pbuf_eco` (release_04), against +2.3 and +0.8 ps in release_03. The
+  routed repair aims at zero. The ECO cannot repair hold, since the
+  clock tree is frozen in it, and in release_03 it took 1.5 ps from the
+  base's worst endpoint. A trial with a 3 ps target in the routed repair
+  gave +3.4 ps with setup unchanged (release_04 section 9); it is not in
+  the flow. Timed flat inside the chip, with the chip's own parasitics
+  around the block, hold can come out a few ps worse than for the block
+  alone, so the chip's timing has to confirm it (doc/integration.rst
+  section 10).
+- Global route's estimate reads hold 14 to 20 ps better than the
+  extraction on paths launched behind the write port's ICGx1 clock
+  gates, whose delay grows with the 20 to 40% more load that the
+  estimate gives (release_04 section 8). The routed repair takes these
+  misses with clock buffer swaps; a larger gate or a margin at global
+  route was not tried.
+- The midway repeater of a macro's clock path is set at the midpoint and
+  legalized; where the midpoint falls on a macro, it lands at that
+  macro's corner (94 and 145 um instead of two halves for one cell
+  macro, with the same total wire, release_04 section 8). The delay
+  that the uneven split adds was not measured.
+- The ECO's detailed route stopped with DRT-1231 on an untouched net in
+  the first three release builds, and the make rule's second attempt
+  converged; in release_04 the first attempt converged (35 minutes).
+- Runs repeat only up to small differences at a fixed thread count:
+  in release_04 three cells took another orientation in placement's
+  mirroring step than in release_03, and the later stages differ
+  slightly from there (release_04 section 2).
 - A first cell dropped for lack of space leaves its packet open, so the
   rest of such a packet leaves without its first cell. This happens only
   when the crossbar sends without a credit, and is kept as the interface
