@@ -594,6 +594,29 @@ between the two clock pins within the 20 ps that the interface allows,
 and the constraints add it to the setup and hold uncertainty of the paths
 between the domains.
 
+The repair stages aim past zero by the margins in the following table,
+which cover the step from each stage's wire estimate to the extraction.
+
+==========================  ============  ============  ====================
+Stage                       Setup margin  Hold margin   Selector loop
+==========================  ============  ============  ====================
+Placement                   20 ps         --            period - 180 ps
+Repair with the tree        10 ps         10 ps         period - 180 ps
+Global route                5 ps          10 ps         period - 180 ps
+Routed block (swaps only)   0 ps          3 ps          --
+==========================  ============  ============  ====================
+
+A repair works only on paths below its own margin, so without a bound of
+its own the selector loop would keep whatever slack placement leaves it.
+Its register-to-register paths are therefore held to the period less
+180 ps during each setup repair, which is the 150 ps reserve and 30 ps for
+the step from the estimate to the extraction. The bound is removed before
+every report and before the database is written, and sign-off holds no
+path to it. The routed block's repair takes hold at FF to 3 ps rather than
+to zero, because the ECO reroutes wires beside the frozen clock tree and
+cannot repair the tree itself. In run release_03 the ECO took 1.4 ps of
+hold from the base's worst path in that way.
+
 9 Power
 =======
 

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] loop_reserve.tcl]
 
 # Constraints with the tree
 # The port budgets count from the registers' mean clock arrival, which the
@@ -78,7 +79,9 @@ report_tns -digits 1
 # placement estimates to extracted wires. A hold margin of 35 ps here took
 # 14,141 buffers and cost 26 ps of setup.
 repair_design
+tighten_loop
 repair_timing -setup -setup_margin 10 -max_passes 200
+release_loop
 repair_timing -hold  -hold_margin 10 -max_buffer_percent 30 -allow_setup_violations
 
 detailed_placement
@@ -92,5 +95,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
+report_loop "repair with the tree"
 
 write_db $build/4_2_cts.odb

@@ -29,9 +29,14 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
+# Hold is repaired to 3 ps at FF, not to zero, because the ECO reroutes
+# wires beside the frozen clock tree and cannot repair the tree. In
+# release_03 the ECO took 1.4 ps from the base's worst hold path that way.
+set hold_target 3.0
+
 proc hold_paths { } {
   return [find_timing_paths -path_delay min -corner ff -group_path_count 100000 \
-            -endpoint_path_count 1 -slack_max 0.0]
+            -endpoint_path_count 1 -slack_max $::hold_target]
 }
 
 proc setup_paths { } {
@@ -49,7 +54,7 @@ puts "Routed, before the repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set before [llength [hold_paths]]
-puts "Hold: $before endpoints below zero at FF"
+puts "Hold: $before endpoints below $hold_target ps at FF"
 puts "Setup: [llength [setup_paths]] endpoints below zero at SS"
 
 # Slew repair by threshold swap
@@ -488,7 +493,7 @@ dict for {name change} $swapped {
 puts "Routed, after the repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-puts "Hold: $after endpoints below zero at FF"
+puts "Hold: $after endpoints below $hold_target ps at FF"
 puts "Setup: [llength [setup_paths]] endpoints below zero at SS"
 
 # Swaps for the routed database

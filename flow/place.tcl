@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] loop_reserve.tcl]
 
 load_design $build/2_floorplan.odb
 read_constraints $sdc_func
@@ -252,7 +253,9 @@ report_design_area
 # Setup repair
 # Repair aims 20 ps past zero to leave room for the clock tree.
 estimate_parasitics -placement
+tighten_loop
 repair_timing -setup -setup_margin 20 -max_passes 200
+release_loop
 
 # Detailed placement
 set_placement_padding -global -left 0 -right 0
@@ -300,17 +303,9 @@ puts "Worst paths"
 path_summary [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
 
 # Selector loop
-# The pick, the queue table and its update must keep 150 ps of setup slack
-# for the ECO.
-set loop_registers {}
-foreach register [all_registers -cells] {
-  if { [regexp {^(pair_selector|queue_table)\.} [get_full_name $register]] } {
-    lappend loop_registers $register
-  }
-}
-set loop_paths [find_timing_paths -from $loop_registers -to $loop_registers -path_delay max \
+set loop_paths [find_timing_paths -from [loop_registers] -to [loop_registers] -path_delay max \
   -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
-puts "Selector loop, [llength $loop_registers] registers, reserve 150 ps"
+puts "Selector loop, placement, reserve 150 ps"
 path_summary $loop_paths
 
 puts "Cells: [llength [get_cells *]]"

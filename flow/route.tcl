@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] loop_reserve.tcl]
 
 load_design $build/4_2_cts.odb
 set ::clock_tree_built 1
@@ -43,7 +44,9 @@ detailed_placement -max_displacement 100
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_drv.rpt
 
 estimate_parasitics -global_routing
+tighten_loop
 repair_timing -setup -setup_margin 5 -max_passes 100
+release_loop
 repair_timing -hold  -hold_margin 10 -max_buffer_percent 30 -allow_setup_violations
 global_route -start_incremental
 detailed_placement -max_displacement 100
@@ -60,6 +63,7 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_drv.rpt
+report_loop "global route"
 
 write_guides $build/route.guide
 write_db $build/5_1_grt.odb
