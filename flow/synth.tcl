@@ -149,6 +149,19 @@ insbuf -buf BUFx2_ASAP7_75t_R A Y
 # placement, the same in every run.
 autoname {c:$auto$insbuf*}
 
+# Unread stage nets
+# Keep is cleared on nets only here, after mapping, because ABC and
+# opt_clean leave a driver on every kept net even where its loads read the
+# inverse or a copy (the inverter after a register's QN, the insbuf buffer
+# onto count_up[0]). Stage nets that are read keep their names, and kept
+# registers hold their own attribute.
+setattr -unset keep w:*
+opt_clean -purge
+
+# Cells without loads
+# Every cell less those that drive a cell input or an output port
+select -assert-none t:* t:* %ci1 t:* %d o:* %u %ci1 w:* %d %d
+
 # --------------------------------------------------------------------------
 # Reports and netlist
 # --------------------------------------------------------------------------
