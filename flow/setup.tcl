@@ -80,6 +80,26 @@ proc load_design { input } {
   # resistive.
   set_wire_rc -clock -layer M5
 
+  # Global route estimate
+  # The estimate takes each layer at its default spacing and adds an M2 wire
+  # from every pin to its gcell centre. On release_04's routed block it read
+  # 27% more wire capacitance than the extraction on clock nets and 4% more
+  # on the others. M2 is scaled by 0.81 and M3 to M7 by 0.94, fitted to
+  # both, which leaves clock nets 13% over and the others 5% under. The
+  # double-spaced clock trunk nets stay about 50% over, since no layer value
+  # can single them out. Resistance stays, as driver-to-load resistance was
+  # within 6%. Each line gives both values, because a value left out is set
+  # to zero, and names its corner, so that the database keeps the platform's
+  # layer values.
+  foreach corner {ss ff} {
+    set_layer_rc -corner $corner -layer M2 -resistance 4.62311E-02 -capacitance 1.4948E-01
+    set_layer_rc -corner $corner -layer M3 -resistance 3.63251E-02 -capacitance 1.4472E-01
+    set_layer_rc -corner $corner -layer M4 -resistance 2.03083E-02 -capacitance 1.7807E-01
+    set_layer_rc -corner $corner -layer M5 -resistance 1.93005E-02 -capacitance 1.6130E-01
+    set_layer_rc -corner $corner -layer M6 -resistance 1.18619E-02 -capacitance 1.6558E-01
+    set_layer_rc -corner $corner -layer M7 -resistance 1.25311E-02 -capacitance 1.3821E-01
+  }
+
   if { [llength [[ord::get_db_block] getTrackGrids]] > 0 } {
     routing_settings
   }
