@@ -25,7 +25,7 @@ $(BUILD)/stamps/floorplan: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl constraints/func.sdc
 
 $(BUILD)/stamps/place: FORCE
-	@python3 scripts/stamp.py $@ flow/setup.tcl flow/loop_reserve.tcl flow/place.tcl flow/port_lanes.tcl flow/scan.tcl flow/scan_enable.tcl flow/picture.py
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/loop_reserve.tcl flow/place.tcl flow/port_lanes.tcl flow/scan.tcl flow/scan_enable.tcl flow/mirror.tcl flow/picture.py
 
 $(BUILD)/stamps/cts: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/cts.tcl flow/clock_latency.tcl constraints/func.sdc

@@ -260,7 +260,10 @@ release_loop
 # Detailed placement
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-optimize_mirroring
+# Mirroring is made by a script in net order. optimize_mirroring takes nets
+# of equal length in the order of their memory addresses, so its flips
+# changed from run to run.
+source $root/flow/mirror.tcl
 check_placement -verbose
 global_connect
 check_supplies

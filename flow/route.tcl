@@ -47,7 +47,11 @@ estimate_parasitics -global_routing
 tighten_loop
 repair_timing -setup -setup_margin 5 -max_passes 100
 release_loop
+# Hold repair runs on one thread, where it takes no longer. At 12 threads
+# two runs from the same tree inserted 141 and 142 hold buffers.
+set_thread_count 1
 repair_timing -hold  -hold_margin 10 -max_buffer_percent 30 -allow_setup_violations
+set_thread_count [env_or FLOW_THREADS 8]
 global_route -start_incremental
 detailed_placement -max_displacement 100
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
