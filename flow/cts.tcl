@@ -106,6 +106,48 @@ puts "Clock: $strays stray flops given a leaf buffer"
 detailed_placement
 estimate_parasitics -placement
 
+# Clock gate sizes
+# The wrapper's gates are ICGx1, whose delay climbs steeply with load. The
+# write port's hold gates stand 55 um from the root buffer of their branch
+# and drove 12 fF at 103 ps and 182 ps of slew at SS, so their registers
+# came 60 ps after the free flops, and global route's heavier wire made
+# those branches later still than extraction did. Each gate steps up in
+# drive, keeping its threshold, until its output slew at SS is within the
+# aim below.
+set gate_slew_aim 60.0
+
+proc gate_figures { inst } {
+  set name   [$inst getName]
+  set input  [sta::find_pin $name/CLK]
+  set output [sta::find_pin $name/GCLK]
+  set load   [expr { [[$output net] capacitance [sta::find_scene ss] max] * 1e15 }]
+  set figures [list $load]
+  foreach corner {ss ff} {
+    lappend figures [expr { [mean_latency [list $output] core_clk $corner] - [mean_latency [list $input] core_clk $corner] }]
+  }
+  lappend figures [get_property $output slew_max]
+  return $figures
+}
+
+puts [format "Clock: %-40s %9s %13s %17s %17s %17s" gate "load fF" size "delay SS ps" "delay FF ps" "slew ps"]
+foreach inst [$block getInsts] {
+  if { ![regexp {^ICGx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size threshold] } {
+    continue
+  }
+  set first_size $size
+  lassign [gate_figures $inst] load delay_ss delay_ff slew
+  set before [list $delay_ss $delay_ff $slew]
+  while { $slew > $gate_slew_aim && $size < 5 } {
+    incr size
+    replace_cell [get_cells [$inst getName]] ICGx${size}_ASAP7_75t_$threshold
+    lassign [gate_figures $inst] load delay_ss delay_ff slew
+  }
+  puts [format "Clock: %-40s %9.1f  ICGx%s to ICGx%s  %7.1f to %5.1f  %7.1f to %5.1f  %7.1f to %5.1f" \
+    [$inst getName] $load $first_size $size [lindex $before 0] $delay_ss [lindex $before 1] $delay_ff [lindex $before 2] $slew]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Tree nets
 # A leaf drives flops. It is free when no clock gate stands above it.
 proc clock_source { net } {
@@ -162,6 +204,16 @@ puts [format "Clock: mean latency of the free core_clk flops %.1f ps" $free_mean
 # The ten clock gates drive the byte lanes' port registers from a shallow
 # tree of their own. Buffers ahead of each gate bring its flops to the
 # free flops' mean.
+#
+# The placement estimate overstates the gated branches more than the free
+# tree. In release_04 the eight gates that were not load bound came out
+# 33 to 43 ps earlier extracted than estimated, against 16 ps for the free
+# flops, so their flops were the earliest sinks (read_port r3 slice 0 at
+# 288 ps against a free mean of 326 ps at SS). The gated flops are
+# therefore aimed 23 ps above the free mean here.
+set gated_offset 23.0
+set gated_target [expr { $free_mean + $gated_offset }]
+puts [format "Clock: gated flops aimed at %.1f ps" $gated_target]
 set step 0
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
@@ -171,7 +223,7 @@ foreach inst [$block getInsts] {
   set flops [flops_below $gated_net]
   set mean [mean_latency $flops core_clk ss]
   set added 0
-  while { $free_mean - $mean > 12.0 && $added < 12 } {
+  while { $gated_target - $mean > 12.0 && $added < 12 } {
     lassign [[$inst findITerm CLK] getAvgXY] found x y
     insert_buffer \
       -buffer_cell BUFx4_ASAP7_75t_L \
@@ -255,14 +307,79 @@ proc macro_offsets { clock_pin target_ss target_ff } {
                [expr { [mean_latency [list $clock_pin] core_clk ff] - $target_ff }]]
 }
 
-# The repeater at the source net's driver and the midway repeater halfway
-# from there to the buffer. Only the new cells are illegal, so only they
-# move in the legalization.
+# Row site for a midway repeater
+# The midpoint of a macro's clock path often lies on another macro or in
+# a corridor without rows, and the legalizer then put the repeater at the
+# nearest free corner. In release_04 eight of the twelve paths were split
+# unevenly, the worst 95 and 145 um. The site is chosen here from the
+# rows, which are cut at the macros' halos, and the placement blockages:
+# in each row the point that keeps the longer half of the path shortest,
+# then the best row.
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
+}
+set blocked_boxes {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc midway_site { width x0 y0 x1 y1 } {
+  global row_spans blocked_boxes
+  set best {}
+  set best_cost 1e18
+  set half_x [expr { $width / 2 }]
+  foreach span $row_spans {
+    lassign $span row_x0 row_y0 row_x1 row_y1 orient
+    set y [expr { ($row_y0 + $row_y1) / 2 }]
+    set dy0 [expr { abs($y - $y0) }]
+    set dy1 [expr { abs($y - $y1) }]
+    # Where the two halves are equal on this row, if anywhere
+    set candidates [list [expr { ($x0 + $x1) / 2 }] $x0 $x1]
+    foreach sign0 {-1 1} {
+      foreach sign1 {-1 1} {
+        if { $sign0 != $sign1 } {
+          lappend candidates [expr { ($x0 * $sign0 - $x1 * $sign1 + $dy1 - $dy0) / double($sign0 - $sign1) }]
+        }
+      }
+    }
+    foreach x $candidates {
+      set x [expr { round(max($row_x0 + $half_x, min($row_x1 - $half_x, $x))) }]
+      set first  [expr { abs($x - $x0) + $dy0 }]
+      set second [expr { abs($x - $x1) + $dy1 }]
+      set cost   [expr { max($first, $second) }]
+      if { $cost >= $best_cost } {
+        continue
+      }
+      set free 1
+      foreach box $blocked_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if { $x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1 } {
+          set free 0
+          break
+        }
+      }
+      if { $free } {
+        set best [list [expr { $x - $half_x }] $row_y0 $orient]
+        set best_cost $cost
+      }
+    }
+  }
+  return $best
+}
+
+# The repeater at the source net's driver and the midway repeater at the
+# row site that splits the rest of the way to the buffer most evenly.
+# Only the new cells are illegal, so only they move in the legalization.
 proc place_repeaters { repeater midway source buffer_x buffer_y } {
   lassign [driver_pin $source] x y
   $repeater setLocation $x $y
   $repeater setPlacementStatus PLACED
-  $midway setLocation [expr { int(($x + $buffer_x) / 2) }] [expr { int(($y + $buffer_y) / 2) }]
+  lassign [midway_site [[$midway getMaster] getWidth] $x $y $buffer_x $buffer_y] site_x site_y orient
+  $midway setOrient $orient
+  $midway setLocation $site_x $site_y
   $midway setPlacementStatus PLACED
   detailed_placement
 }
@@ -358,8 +475,14 @@ dict for {name iterms} $macro_groups {
     set latency [mean_latency [list $clock_pin] core_clk ss]
   }
   lassign [macro_offsets $clock_pin $macro_target $macro_target_ff] late_ss late_ff
-  puts [format "Clock: %-48s from %-32s %d levels up, %d delay buffers, buffer %.1f um from the pin, %.1f ps against a target of %.1f ps (%+.1f at SS, %+.1f at FF)" \
-    $name [$source getName] $moves $delays $buffer_distance $latency $macro_target $late_ss $late_ff]
+  lassign [[$repeater findITerm Y] getAvgXY] found x0 y0
+  lassign [[$midway findITerm A] getAvgXY] found x1 y1
+  lassign [[$midway findITerm Y] getAvgXY] found x2 y2
+  set first_half  [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) }]
+  set second_half [expr { (abs($buffer_x - $x2) + abs($buffer_y - $y2)) / double($dbu) }]
+  puts [format "Clock: %-48s from %-32s %d levels up, %d delay buffers, buffer %.1f um from the pin, midway at (%.1f, %.1f) splitting %.1f and %.1f um, %.1f ps against a target of %.1f ps (%+.1f at SS, %+.1f at FF)" \
+    $name [$source getName] $moves $delays $buffer_distance [expr { $x1 / double($dbu) }] [expr { $y1 / double($dbu) }] \
+    $first_half $second_half $latency $macro_target $late_ss $late_ff]
   incr index
 }
 global_connect
