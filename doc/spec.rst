@@ -707,7 +707,8 @@ eligible overflow head of its class at 48 cells or fewer (also at exactly
 --------------------
 
 The ECO is a script on the base's routed database (flow/eco.tcl, then
-flow/eco_route.tcl), not a rebuild. Macros, the clock tree, the pins and
+flow/eco_route.tcl and the timing repair of flow/eco_repair.tcl), not a
+rebuild. Macros, the clock tree, the pins and
 the outline are kept, and no cell of the base is moved or removed.
 
 The functional patch comes from the synthesized patched RTL
@@ -739,6 +740,19 @@ changed lose their wires and are routed again by global and detailed
 route, and fill is placed again. A detailed route that stops on a pin
 without access point (DRT-1231) is run again with that pin's net
 unrouted as well.
+
+The routed ECO is then extracted and repaired on data paths alone, since
+the clock tree is frozen. Hold is repaired to 3 ps at FF, and an edit is
+kept only while setup at SS stays above 10 ps and no lower than before the
+repair; the incremental route after the edits can still move setup a
+little, since it reroutes wires near the clock nets. Gates of a
+failing path first take the threshold twin of the same footprint, and a
+miss that is left, such as a scan hop with no cell between the flops,
+gets a delay cell (HB1xp67 to HB4xp67) in front of its endpoint pin. The
+delay cells are legalized with every other cell locked, their nets are
+routed again, and fill is placed again. Both modes are then checked on
+the extracted result, and the cells that the ECO added or moved are
+counted against the base.
 
 11.4 Verification
 -----------------

@@ -35,6 +35,10 @@ $(ECO_DIR)/stamps/eco: FORCE
 $(ECO_DIR)/stamps/eco_route: FORCE
 	@python3 scripts/stamp.py $@ flow/setup.tcl flow/eco_route.tcl
 
+$(ECO_DIR)/stamps/eco_repair: FORCE
+	@python3 scripts/stamp.py $@ flow/setup.tcl flow/eco_repair.tcl flow/eco_repair_route.tcl flow/eco_repair_check.tcl \
+	  flow/eco_count.tcl flow/sdc_loads.tcl constraints/func.sdc constraints/shift.sdc
+
 .PHONY: eco-rtl eco-bench eco-trace eco-function eco-reset eco-synth eco eco-gds eco-signoff eco-views
 
 # --------------------------------------------------------------------------
@@ -91,7 +95,7 @@ endif
 # The base build is read, never written: its final database is the start,
 # its scan chain report gives the chain that the new flop joins, and its
 # floorplan gives the supply sources, since the ECO keeps the grid.
-eco: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/power_sources.toml
+eco: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/reports/eco_repair_check.txt $(ECO_BUILD)/power_sources.toml
 
 $(ECO_BUILD)/power_sources.toml: $(ECO_BASE)/2_floorplan.odb $(ECO_DIR)/stamps/sources
 	mkdir -p $(ECO_BUILD)/logs
@@ -132,7 +136,7 @@ ROUTE_ATTEMPTS ?= 3
 
 # A route that stops on a pin without access point (DRT-1231) is run again
 # with that pin's net unrouted as well, up to ROUTE_ATTEMPTS times.
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_1_eco.odb $(ECO_DIR)/stamps/eco_route
+$(ECO_BUILD)/5_2_eco.odb: $(ECO_BUILD)/5_1_eco.odb $(ECO_DIR)/stamps/eco_route
 	rm -f $@ $(ECO_BUILD)/eco_route_pins.txt
 	for attempt in $$(seq $(ROUTE_ATTEMPTS)); do \
 	  log=$(ECO_BUILD)/logs/eco_route_$$attempt.log; \
@@ -144,6 +148,36 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_1_eco.odb $(ECO_DIR)/stamps/eco_route
 	  echo "$$pin" >> $(ECO_BUILD)/eco_route_pins.txt; \
 	done
 	test -f $@
+
+# Timing repair of the routed ECO
+# The ECO's route leaves a few scan hops within a few ps of zero hold at
+# FF, and one route of it missed by 0.14 ps. The routed block is therefore
+# extracted and repaired on data paths alone, with the clock tree frozen.
+# The edits are found on the extraction and made on the routed database,
+# which is then routed incrementally, and both modes are checked after.
+ECO_HOLD_TARGET ?= 3.0
+
+$(ECO_BUILD)/5_3_eco_repair.txt: $(ECO_BUILD)/5_2_eco.odb $(ECO_DIR)/stamps/eco_repair
+	PNR_BUILD=$(ECO_BUILD) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	  $(OPENROAD) -no_init -exit flow/eco_repair.tcl > $(ECO_BUILD)/logs/eco_repair.log 2>&1 \
+	  || { grep -E '^Error|ERROR' $(ECO_BUILD)/logs/eco_repair.log | tail -20; rm -f $@; exit 1; }
+	test -f $@
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_eco.odb $(ECO_BUILD)/5_3_eco_repair.txt $(ECO_DIR)/stamps/eco_repair
+	PNR_BUILD=$(ECO_BUILD) $(ROUTE_LOCK) $(OPENROAD) -no_init -exit flow/eco_repair_route.tcl \
+	  > $(ECO_BUILD)/logs/eco_repair_route.log 2>&1 \
+	  || { grep -E '^Error|ERROR' $(ECO_BUILD)/logs/eco_repair_route.log | tail -20; rm -f $@; exit 1; }
+	test -f $@
+
+$(ECO_BUILD)/reports/eco_repair_check.txt: $(ECO_BUILD)/6_final.odb
+	rm -f $@ $@.tmp
+	for mode in func shift; do \
+	  log=$(ECO_BUILD)/logs/eco_repair_check_$$mode.log; \
+	  PNR_BUILD=$(ECO_BUILD) ECO_MODE=$$mode $(OPENROAD) -no_init -exit flow/eco_repair_check.tcl > $$log 2>&1 \
+	    || { grep -E '^Error|ERROR|^Hold miss' $$log | tail -20; exit 1; }; \
+	  grep -E '^Check' $$log >> $@.tmp; \
+	done
+	mv $@.tmp $@
 
 eco-gds: $(ECO_BUILD)/6_final.gds
 

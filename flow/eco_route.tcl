@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco_route.tcl -- detailed route, fill and views of the ECO
+# eco_route.tcl -- detailed route and fill of the ECO
 # ===========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -43,7 +43,7 @@ detailed_route \
   -verbose    1
 
 # ---------------------------------------------------------------------------
-# Fill and final views
+# Fill
 # ---------------------------------------------------------------------------
 
 set fillers {}
@@ -55,7 +55,5 @@ check_placement -verbose
 global_connect
 check_supplies
 
-write_db      $build/6_final.odb
-write_def     $build/6_final.def
-write_verilog $build/6_final.v
+write_db $build/5_2_eco.odb
 

@@ -75,7 +75,7 @@ following table.
 | Liberty at SS, TT, FF | pbuf_ss.lib, pbuf_tt.lib, pbuf_ff.lib | pbuf_eco_ss.lib, pbuf_eco_tt.lib, pbuf_eco_ff.lib | `make views` |
 | SPEF at SS, TT, FF | pbuf_ss.spef, pbuf_tt.spef, pbuf_ff.spef | pbuf_eco_ss.spef, pbuf_eco_tt.spef, pbuf_eco_ff.spef | `make views` |
 | SDC of each mode | pbuf_func.sdc, pbuf_shift.sdc | pbuf_eco_func.sdc, pbuf_eco_shift.sdc | `make views` |
-| ECO script | -- | flow/eco.tcl, flow/eco_route.tcl, eco/ | `make eco`, `make eco-gds` |
+| ECO script | -- | flow/eco.tcl, flow/eco_route.tcl, flow/eco_repair*.tcl, eco/ | `make eco`, `make eco-gds` |
 
 The integration notes (doc/integration.rst) give the pins, abutment,
 clocks, resets, port budgets, power, drop and the views.
