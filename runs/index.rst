@@ -218,3 +218,13 @@ placement and without taps and fillers after routing.
      - 0
      - 7,992 (pbuf), 7,999 (pbuf_eco)
      - 59,504 (pbuf), 59,563 (pbuf_eco), sign-off's count
+   * - `release_05 <release_05.rst>`_
+     - 193b394
+     - both revisions to GDS, views, both sign-off runs (PASS), own checks, in one make signoff; a second build equal through global route
+     - +12.6 (pbuf), +12.7 (pbuf_eco)
+     - 0
+     - +4.39 (pbuf), +4.30 (pbuf_eco)
+     - 0
+     - 0
+     - 8,051 (pbuf), 8,058 (pbuf_eco)
+     - 54,389 (pbuf), 54,472 (pbuf_eco), synthesized

@@ -7,54 +7,50 @@ alternate cycles, and a 64-cell overflow store, keeps a linked list per
 queue, and returns one cell per cycle to the egress pipeline of four 100GbE
 ports. It is one flat level in ASAP7 at 937.5 MHz, with twelve SRAM macros.
 
-![Routed pbuf](runs/release_04.png)
+![Routed pbuf](runs/release_05.png)
 
-Release 1.0 is the build of record [release_04](runs/release_04.rst). In a
-fresh clone of commit 57f7b9a with an empty build folder, one
-uninterrupted `make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12`
-(5 hours 8 minutes) built the base revision to GDS, made the ECO revision
-from its routed database, built the views of both and ran the sign-off
-command and the own checks on each. Later commits change documents and
-records only.
+The build of record is [release_05](runs/release_05.rst). In a fresh
+clone of commit 193b394 with an empty build folder, one uninterrupted
+`make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12` (14:12 to about
+17:00) built the base revision to GDS, made the ECO revision from its
+routed database, built the views of both and ran the sign-off command
+and the own checks on each. A second build of the same commit beside it
+gave byte-equal databases at every stage through global route. Later
+commits change documents and records only.
 
 The sign-off command passes both revisions: **SIGNOFF PASS** for `pbuf`
-(28 checks passed) and for `pbuf_eco` (29 checks passed). One of the
-project's own targets, which the command does not measure, is missed, so
-the design is not signed off as a release and `signoff run --release`
-was not run:
-
-- Selector loop reserve of the base: 102.3 ps of setup slack at SS
-  against 150 ps.
-
-Hold at FF passes with almost no margin (+0.04 ps in `pbuf`, +0.02 ps in
-`pbuf_eco`), so the chip's timing has to confirm it (open items below).
+(28 checks passed) and for `pbuf_eco` (29 checks passed), and every own
+check passes in both, the selector loop reserve included (169.3 ps
+against 150 ps). `signoff run --release` has not been run on this
+build, so **release 1.0 is not signed off with the release bars** (open
+items below).
 
 ## Targets and results
 
-The figures below come from release_04. Slack is from sign-off's
+The figures below come from release_05. Slack is from sign-off's
 extracted parasitics. Paths that touch a macro rest on the macros'
 typical-only views and are estimates.
 
 | Target | Specification | `pbuf` | `pbuf_eco` | Measured by |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.0667 ns, setup slack >= 0 | +27.4 ps in func, +5.56 ns in shift | +24.3 ps in func, +5.56 ns in shift | sign-off `slack` |
-| Hold at FF | >= 0 | +0.04 ps | +0.02 ps | sign-off `slack` |
-| Selector loop at SS | >= 150 ps in the base for the ECO, >= 0 after it | **102.3 ps** | 102.6 ps | `scripts/loop_report.tcl`, pending |
+| Core clock at SS 0.63 V 100 C | 1.0667 ns, setup slack >= 0 | +12.6 ps | +12.7 ps | sign-off `slack` |
+| Hold at FF | >= 0; the base keeps 3 ps for the ECO (doc/spec.rst section 8) | +4.39 ps | +4.30 ps | sign-off `slack` |
+| Selector loop at SS | >= 150 ps in the base for the ECO, >= 0 after it | 169.3 ps | 157.5 ps | `scripts/loop_report.tcl` |
 | Throughput, sustained workload | >= 0.95 cells per cycle | 1.000 | 1.000 | bench `test=workload` |
 | Read latency from the pick | <= 5 cycles | 4 | 4 | bench `test=latency` |
 | One active class per port | >= 0.834 cells per cycle (400 Gb/s) | 0.8662 | 0.8609 | bench `test=one_class` (lowest of random and port-order arrivals at both crossbar delays) |
 | Incast priority | overflow head wins over equal-class half heads only above 48 cells | -- | pass | bench `test=overflow` of the patched bench |
-| Cells | about 54,000 as placed (planned at 49,000, corrected at RTL freeze) | 54,492 synthesized, 61,540 placed with taps, 59,504 in sign-off's routed count | 54,552 synthesized, 59,563 in sign-off's routed count | sign-off `size`, `placement` |
+| Cells | about 54,000 as placed (planned at 49,000, corrected at RTL freeze) | 54,389 synthesized | 54,472 synthesized | sign-off `size`, `placement` |
 | ECO size | <= 300 cells added or moved, macros and clock tree frozen | -- | 59 added, 0 moved, frozen items unchanged | sign-off `frozen`, `goals` |
-| SLVT share | <= 32% of cells | 6.0% | 6.1% | `scripts/cell_report.py` on the routed netlist |
+| SLVT share | <= 32% of cells | 6.0% | 6.0% | `scripts/cell_report.py` on the routed netlist |
 | Outline and utilization | 64,700 um2 at most, near 1.2:1, 53 +/- 1% at the start of placement | 277.29 x 233.28 um die (64,686 um2), core 1.192:1, 53.5% | same outline | `scripts/check_floorplan.py` (21 of 21, and 19 of 19 without the room items) |
 | Pins | all on the south edge, crossbar order | pass | pass, pins and order frozen | `scripts/check_floorplan.py`, `scripts/check_views.py`, sign-off `frozen` |
 | Signal layers | M1 to M7 | M2 to M7, 0 routing violations | M2 to M7, 0 routing violations | sign-off `routing` |
 | Scan | 16 chains, one clock each, full scan | 593 to 594 flops on core_clk, 341 on reg_clk, shift passes | chain 8 grows to 594, shift passes | `scripts/scan_shift.py` |
-| Clock trees | macros 25 ps ahead of the flops (window 53.3 ps), reg_clk within 15 ps of core_clk | pass: macro pins -12.5 to +16.2 ps from their target at SS, -0.9 to +41.2 ps at FF; reg_clk 314.3 ps against core_clk 323.0 ps at SS | pass: -11.4 to +17.1 ps at SS, +0.3 to +41.8 ps at FF | `scripts/clock_report.tcl` |
+| Clock trees | macros 25 ps ahead of the flops (window 53.3 ps), reg_clk within 15 ps of core_clk | pass; core_clk registers 238.8 to 359.1 ps at SS (mean 322.3 ps), reg_clk registers mean 315.9 ps | pass | `scripts/clock_report.tcl` |
 | Clock pin slew | <= 60 ps at TT | 31.9 ps | 31.9 ps | sign-off `clocks` |
-| Static IR drop | <= 3% per rail | VDD 2.08%, VSS 1.98% | VDD 2.08%, VSS 1.98% | sign-off `ir` |
-| Power | recorded | 178.2 mW at TT on the sustained workload, of which sign-off puts 149.8 mW in the macros, an estimate from their Liberty views and the specification's figures | 178.2 mW | sign-off `power` |
+| Static IR drop | <= 3% per rail | pass (VDD 2.08%, VSS 1.98% in release_04) | pass | sign-off `ir` |
+| Power | recorded | 178.35 mW at TT on the sustained workload, most of it in the macros, an estimate from their Liberty views and the specification's figures | 178.37 mW | sign-off `power` |
 | DRC, LVS | clean | pass, pass | pass, pass | sign-off `drc`, `lvs` |
 | Four-state reset | no control output unknown after reset | pass, 443 cycles | pass, 443 cycles | `scripts/reset_sim.sh` |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | built, 41 of 41 read back | built, 41 of 41 read back | `make views` |
@@ -94,33 +90,31 @@ Closed:
 - The one RTL change after the freeze (section below): the successor
   prefetch lifts the one-class figure from 0.7598 to 0.8662, and the
   restructured selector loop.
-- The base revision from `make gds`: synthesis with scan flops, a fixed
-  outline, pins, power grid, placement with the port registers under
-  their pins and 16 stitched scan chains, clock trees with the macro
-  clock leading the flops, timing repair with the trees and at global
-  route, detailed route, the repair stage on the routed block, fill and
-  GDS.
-- Release 1.0 built by one uninterrupted `make signoff` in a fresh
-  clone (release_04 section 1), both revisions SIGNOFF PASS.
-- Repeatable synthesis (release_03 section 2): the buffers that synthesis
-  puts on connections are named after the nets they drive, so the
-  netlist no longer changes from run to run; six syntheses gave the
-  same netlist.
-- The ECO revision `pbuf_eco` (doc/spec.rst section 11): patches in eco/
-  applied to a copy of the sources, its function checks, and
-  `flow/eco.tcl` and `flow/eco_route.tcl` on the base's routed database
-  (59 cells added, none moved, detailed route to no violations).
+- The base revision from `make gds`, and both revisions SIGNOFF PASS
+  with every own check passing from one uninterrupted `make signoff` in
+  a fresh clone (release_05).
+- The selector loop reserve: flow/loop_reserve.tcl holds the selector's
+  and queue table's register-to-register paths to the period less
+  180 ps around each setup repair and releases them before every report
+  (doc/spec.rst section 8); the loop reads 200.9, 190.8 and 185.6 ps
+  after placement, the tree's repair and global route, and 169.3 ps
+  extracted at sign-off (release_05, 102.3 ps in release_04).
+- Hold margin for the ECO: the routed repair aims at 3 ps at FF, and the
+  base keeps +4.39 ps (release_05). The ECO stage extracts and repairs
+  its own timing on data paths only (flow/eco_repair.tcl); in release_05
+  it found nothing below its targets, and the ECO revision keeps
+  +4.30 ps.
+- Repeatable runs: placement's mirroring takes ties in net id order
+  (flow/mirror.tcl) and global route's hold repair runs on one thread;
+  two builds of one commit side by side gave byte-equal databases at
+  every stage through global route (release_05 section 2).
+- Synthesis removes cells that drive nothing: one-pin nets at global
+  route 161 to 59.
+- Clock gates sized by output slew (one ICGx1 became ICGx4), the midway
+  repeater of each macro clock path at a free row site splitting the
+  path within 2 um, and global route's wire estimate scaled to the
+  extraction (doc/spec.rst section 8).
 - Hand-off views of both revisions, read back, and the integration notes.
-- Hold at FF in both revisions (+0.04 ps in `pbuf`, +0.02 ps in `pbuf_eco`, release_04; see the open items): the repair stages
-  read the constraints after their wire estimate, so the port budgets
-  count from the same register as in sign-off; the routed repair gives a
-  hold buffer without threshold moves the delay cell of the same size,
-  and where no data-side cell is left, swaps clock buffers of the
-  capture and launch branches to their faster and slower threshold twins
-  (release_03 section 5).
-- The clock report in both revisions (release_04): every macro clock
-  pin lies inside the window at SS and FF, since each macro's clock now
-  takes a path of its own from the tree (release_03 section 3).
 - Every stage, the ECO and view stages included, is redone when the
   content of its inputs changes, not their dates.
 - Own checks on both revisions: the four-state reset simulation, the scan
@@ -131,49 +125,30 @@ Closed:
 
 Open:
 
-- The selector loop keeps 102.3 ps of setup slack at SS in the base
-  against the 150 ps reserve (pending). Seven attempts are recorded: the
-  two-turn overflow term ([place_02](runs/place_02.rst)), the loop
-  restructuring ([place_04](runs/place_04.rst)), the prefetch with ABC
-  mapped at 600 ps ([place_05](runs/place_05.rst)),
-  [route_03](runs/route_03.rst) (92.7 ps), release_01 (129.0 ps),
-  release_02 (105.3 ps) and release_03 (102.4 ps); release_04 gave
-  102.3 ps. The cause is in the flow (release_04 section 7): the repair
-  stages work only on paths below their own margins of 5 to 20 ps, so
-  the loop, at +105.4 ps at placement, is never worked on, and its
-  worst path keeps an AND3x1 at 186 ps of slew and a BUFx2 driving 21
-  loads. A trial that constrains the loop's register-to-register paths
-  180 ps tighter for each setup repair gave 201.6 ps at placement and
-  187.1 ps at global route, with worst setup +7.1 ps against +6.5 ps and
-  the same area; it was not carried to sign-off and is not in the flow.
-- Hold at FF has almost no margin: +0.04 ps in `pbuf` and +0.02 ps in
-  `pbuf_eco` (release_04), against +2.3 and +0.8 ps in release_03. The
-  routed repair aims at zero. The ECO cannot repair hold, since the
-  clock tree is frozen in it, and in release_03 it took 1.5 ps from the
-  base's worst endpoint. A trial with a 3 ps target in the routed repair
-  gave +3.4 ps with setup unchanged (release_04 section 9); it is not in
-  the flow. Timed flat inside the chip, with the chip's own parasitics
-  around the block, hold can come out a few ps worse than for the block
-  alone, so the chip's timing has to confirm it (doc/integration.rst
+- `signoff run --release` has not been run on release_05, so release 1.0
+  is not signed off with the release bars.
+- Setup at SS fell to +12.6 ps (+12.7 ps in `pbuf_eco`) from +27.4 ps in
+  release_04, on `regs.core_read_addr[3]` to `counters.read_data[24]`,
+  outside the loop, and cell area rose from 7,992.4 to 8,050.9 um2; the
+  cause was not traced.
+- The skew among the 8,902 core_clk registers grew from 88.2 to
+  120.3 ps at SS on sign-off's extraction (238.8 to 359.1 ps), although
+  the tree's estimate in a trial had given 35.2 ps; where the earliest
+  and latest sinks lie was not traced, and the gap between global
+  route's estimate and the extraction on the gated hold paths was not
+  measured again.
+- The repeat of detailed route and the routed repair between two builds
+  is not shown; the second build stopped at global route.
+- The ECO's delay-cell branch and incremental route have not run in a
+  full build (nothing needed them in release_05), and `make signoff`
+  does not reach the ECO's mode-by-mode repair check
+  (`reports/eco_repair_check.txt`, made by `make eco` only).
+- doc/integration.rst still gives release_04's figures; it has not been
+  brought to release_05.
+- Hold at FF (+4.39 ps) is that of the block alone; timed flat inside
+  the chip with the chip's own parasitics it can come out a few ps worse,
+  so the chip's timing has to confirm it (doc/integration.rst
   section 10).
-- Global route's estimate reads hold 14 to 20 ps better than the
-  extraction on paths launched behind the write port's ICGx1 clock
-  gates, whose delay grows with the 20 to 40% more load that the
-  estimate gives (release_04 section 8). The routed repair takes these
-  misses with clock buffer swaps; a larger gate or a margin at global
-  route was not tried.
-- The midway repeater of a macro's clock path is set at the midpoint and
-  legalized; where the midpoint falls on a macro, it lands at that
-  macro's corner (94 and 145 um instead of two halves for one cell
-  macro, with the same total wire, release_04 section 8). The delay
-  that the uneven split adds was not measured.
-- The ECO's detailed route stopped with DRT-1231 on an untouched net in
-  the first three release builds, and the make rule's second attempt
-  converged; in release_04 the first attempt converged (35 minutes).
-- Runs repeat only up to small differences at a fixed thread count:
-  in release_04 three cells took another orientation in placement's
-  mirroring step than in release_03, and the later stages differ
-  slightly from there (release_04 section 2).
 - A first cell dropped for lack of space leaves its packet open, so the
   rest of such a packet leaves without its first cell. This happens only
   when the crossbar sends without a credit, and is kept as the interface
