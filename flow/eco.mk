@@ -179,7 +179,9 @@ $(ECO_BUILD)/reports/eco_repair_check.txt: $(ECO_BUILD)/6_final.odb
 	done
 	mv $@.tmp $@
 
-eco-gds: $(ECO_BUILD)/6_final.gds
+# The mode-by-mode check of the repaired ECO comes with its GDS, so that
+# make signoff runs it before sign-off.
+eco-gds: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/eco_repair_check.txt
 
 # The same stream-out as the base revision's, from the ECO's DEF
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
