@@ -95,6 +95,24 @@ signoff: gds sources views eco-gds $(ECO_BUILD)/power_sources.toml
 	@test "$$(cat build/signoff.status)" = 0 || { echo "signoff: the command did not pass pbuf"; exit 1; }
 	@test "$$(cat build/signoff_eco.status)" = 0 || { echo "signoff: the command did not pass pbuf_eco"; exit 1; }
 
+# Closure reports of the base (figures only, no verdict): the worst paths
+# of the extraction read again on global route's estimate, and the hold
+# buffers after the tree's repair and at global route by the clock branch
+# of the registers they feed.
+.PHONY: closure-reports
+closure-reports: $(BUILD)/6_final.odb
+	GAP_DB=$(BUILD)/6_final.odb GAP_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef GAP_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	  $(OPENROAD) -no_init -exit scripts/gap_report.tcl > $(BUILD)/reports/gap_extracted.txt 2>&1
+	awk '$$1 ~ /^(setup|hold|gated)$$/ && $$6 == "->" { print $$1, $$5, $$7 }' $(BUILD)/reports/gap_extracted.txt \
+	  > $(BUILD)/reports/gap_paths.txt
+	test -s $(BUILD)/reports/gap_paths.txt
+	GAP_DB=$(BUILD)/5_1_grt.odb GAP_GROUTE=1 GAP_ENDPOINTS=$(BUILD)/reports/gap_paths.txt \
+	  $(OPENROAD) -no_init -exit scripts/gap_report.tcl > $(BUILD)/reports/gap_grt.txt 2>&1
+	HOLD_DB=$(BUILD)/4_2_cts.odb $(OPENROAD) -no_init -exit scripts/hold_buffers.tcl > $(BUILD)/reports/hold_buffers_cts.txt 2>&1
+	HOLD_DB=$(BUILD)/5_1_grt.odb $(OPENROAD) -no_init -exit scripts/hold_buffers.tcl > $(BUILD)/reports/hold_buffers_grt.txt 2>&1
+	grep -hv '^\[' $(BUILD)/reports/gap_extracted.txt $(BUILD)/reports/gap_grt.txt \
+	  $(BUILD)/reports/hold_buffers_cts.txt $(BUILD)/reports/hold_buffers_grt.txt
+
 # Own checks of a routed revision
 # Each check is a target of its own, so that make -k runs every one and a
 # failing check fails the whole after its report is printed.

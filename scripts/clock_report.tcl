@@ -130,6 +130,74 @@ foreach corner {ss ff} {
   }
 }
 
+# Branches of core_clk
+# Each register's clock pin is traced back through buffers to the clock
+# gate above it, or to the root when none stands there (a free flop), and
+# its latency is summed by that branch, with the earliest and the latest
+# sinks and their leaf nets, so that the run shows where the skew lies.
+# This section reports figures only; it judges nothing.
+proc sink_branch { inst } {
+  set iterm [$inst findITerm CLK]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    return [list unknown ""]
+  }
+  set net  [$iterm getNet]
+  set leaf [$net getName]
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    if { [$net getName] in {core_clk reg_clk} } {
+      return [list free $leaf]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return [list unknown $leaf]
+    }
+    set driver_inst [$driver getInst]
+    if { [string match ICG* [[$driver_inst getMaster] getName]] } {
+      return [list [$driver_inst getName] $leaf]
+    }
+    set input [$driver_inst findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      return [list unknown $leaf]
+    }
+    set net [$input getNet]
+  }
+  return [list unknown $leaf]
+}
+
+set branch_of {}
+foreach pin $register_pins {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  dict set branch_of [$inst getName] [sink_branch $inst]
+}
+puts "Branches of core_clk"
+puts [format "%-8s %-40s %6s %9s %9s %9s" corner branch count min max mean]
+foreach corner {ss ff} {
+  set by_branch {}
+  set sinks {}
+  foreach pin $register_pins {
+    set latency [pin_latency $pin $corner]
+    if { ![dict exists $latency core_clk] } {
+      continue
+    }
+    set value [expr { [dict get $latency core_clk] * $scale }]
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    lassign [dict get $branch_of $name] branch leaf
+    dict lappend by_branch $branch $value
+    lappend sinks [list $value $name $branch $leaf]
+  }
+  foreach branch [lsort [dict keys $by_branch]] {
+    lassign [summary [dict get $by_branch $branch]] count low high mean
+    puts [format "%-8s %-40s %6d %9.1f %9.1f %9.1f" $corner $branch $count $low $high $mean]
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  foreach {label picked} [list earliest [lrange $sinks 0 4] latest [lrange $sinks end-4 end]] {
+    foreach sink $picked {
+      lassign $sink value name branch leaf
+      puts [format "%-8s %-8s %9.1f  %s  (%s, leaf net %s)" $corner $label $value $name $branch $leaf]
+    }
+  }
+}
+
 if { $failures > 0 } {
   puts "CLOCK REPORT FAIL ($failures misses)"
   exit 1
