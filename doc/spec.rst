@@ -602,7 +602,7 @@ Stage                       Setup margin  Hold margin   Selector loop
 ==========================  ============  ============  ====================
 Placement                   20 ps         --            period - 180 ps
 Repair with the tree        10 ps         10 ps         period - 180 ps
-Global route                5 ps          10 ps         period - 180 ps
+Global route                40 ps         10 ps         period - 180 ps
 Routed block (swaps only)   0 ps          3 ps          --
 ==========================  ============  ============  ====================
 
@@ -615,7 +615,20 @@ every report and before the database is written, and sign-off holds no
 path to it. The routed block's repair takes hold at FF to 3 ps rather than
 to zero, because the ECO reroutes wires beside the frozen clock tree and
 cannot repair the tree itself. In run release_03 the ECO took 1.4 ps of
-hold from the base's worst path in that way.
+hold from the base's worst path in that way. The setup margin at global
+route covers the useful skew that its estimate overstates: global route's
+estimate still puts more wire on the later clock branches, and in run
+release_06 the worst path lost 10 ps from global route to extraction
+although its data path came out 10 ps faster.
+
+The flops behind the write port's hold gates are aimed 23 ps after the
+free flops' mean latency in the tree's estimate, since the estimate
+overstates the gated branches by more than the free tree, and their
+flops launch the paths into the cell macros' write data that need
+50 ps of hold. The flops behind the other clock gates capture from the
+crossbar's inputs and are aimed at the free mean, so that hold repair
+does not pad the input paths for a clock lateness that the extraction
+does not show.
 
 9 Power
 =======

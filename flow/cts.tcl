@@ -62,12 +62,48 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Stray sinks
-# The builder hangs a few outlying flops straight on a branch net beside
-# its leaf buffers. In route_02 two such read port flops, 62 and 81 um from
-# their branch buffer, had 91 ps of clock slew at TT. A flop on a net that
-# also drives clock buffers, more than 40 um from the net's driver, gets a
-# leaf buffer of its own beside it.
-set strays 0
+# The builder hangs some flops straight on a branch net beside its leaf
+# buffers (561 of them in release_05, most of them as late as their
+# branch's other flops). Two kinds are strays. In route_02 two read port
+# flops, 62 and 81 um from their branch buffer, had 91 ps of clock slew at
+# TT. In release_05 one write port hold register (hold_bits[88] of
+# slice 1), 60 ps before its branch's mean by the estimate, sat on the
+# level above its gate's leaves and was the earliest core_clk sink. A
+# flop on a net that also drives clock buffers gets a leaf buffer of its
+# own beside it when it lies more than 40 um from the net's driver or
+# comes more than 25 ps before the mean of the flops below the same clock
+# gate (or of the free flops of its clock) at SS.
+set branch_of_flop {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    foreach pin [flops_below [[$inst findITerm GCLK] getNet]] {
+      dict set branch_of_flop [get_full_name $pin] [$inst getName]
+    }
+  }
+}
+set branch_pins {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set pin [sta::find_pin [$inst getName]/CLK]
+  set branch free
+  if { [dict exists $branch_of_flop [get_full_name $pin]] } {
+    set branch [dict get $branch_of_flop [get_full_name $pin]]
+  }
+  dict lappend branch_pins $branch $pin
+}
+set branch_mean {}
+dict for {branch pins} $branch_pins {
+  foreach clock {core_clk reg_clk} {
+    set mean [mean_latency $pins $clock ss]
+    if { $mean ne "" } {
+      dict set branch_mean "$branch $clock" $mean
+    }
+  }
+}
+
+set candidates {}
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" } {
     continue
@@ -84,25 +120,49 @@ foreach net [$block getNets] {
     set distance [expr { (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) }]
     if { [string match BUF* $master] || [string match INV* $master] } {
       incr buffers
-    } elseif { [string match SDFH* $master] && $distance > 40.0 } {
-      lappend flops $iterm
+    } elseif { [string match SDFH* $master] } {
+      lappend flops [list $iterm $distance]
     }
   }
-  if { $buffers == 0 } {
-    continue
-  }
-  foreach iterm $flops {
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer \
-      -buffer_cell BUFx4_ASAP7_75t_L \
-      -load_pins   [get_pins [[$iterm getInst] getName]/CLK] \
-      -location    [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name clock_stray_$strays \
-      -net_name    clock_stray_net_$strays
-    incr strays
+  if { $buffers > 0 } {
+    lappend candidates {*}$flops
   }
 }
-puts "Clock: $strays stray flops given a leaf buffer"
+set strays {}
+foreach candidate $candidates {
+  lassign $candidate iterm distance
+  set pin [sta::find_pin [[$iterm getInst] getName]/CLK]
+  set branch free
+  if { [dict exists $branch_of_flop [get_full_name $pin]] } {
+    set branch [dict get $branch_of_flop [get_full_name $pin]]
+  }
+  set early 0.0
+  foreach clock {core_clk reg_clk} {
+    set latency [mean_latency [list $pin] $clock ss]
+    if { $latency ne "" && [dict exists $branch_mean "$branch $clock"] } {
+      set early [expr { [dict get $branch_mean "$branch $clock"] - $latency }]
+      break
+    }
+  }
+  if { $distance > 40.0 || $early > 25.0 } {
+    lappend strays $iterm
+    puts [format "Clock: stray %s, %.1f um from its driver, %.1f ps before its branch's mean" \
+      [[$iterm getInst] getName] $distance $early]
+  }
+}
+puts "Clock: [llength $candidates] flops on nets that also drive clock buffers"
+set count 0
+foreach iterm $strays {
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer \
+    -buffer_cell BUFx4_ASAP7_75t_L \
+    -load_pins   [get_pins [[$iterm getInst] getName]/CLK] \
+    -location    [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name clock_stray_$count \
+    -net_name    clock_stray_net_$count
+  incr count
+}
+puts "Clock: [llength $strays] stray flops given a leaf buffer"
 detailed_placement
 estimate_parasitics -placement
 
@@ -210,14 +270,26 @@ puts [format "Clock: mean latency of the free core_clk flops %.1f ps" $free_mean
 # 33 to 43 ps earlier extracted than estimated, against 16 ps for the free
 # flops, so their flops were the earliest sinks (read_port r3 slice 0 at
 # 288 ps against a free mean of 326 ps at SS). The gated flops are
-# therefore aimed 23 ps above the free mean here.
+# therefore aimed 23 ps above the free mean here, but only behind the
+# write port's hold gates, whose flops launch the paths that missed hold
+# on extraction (to the cell macros' write data and the read port's
+# select). The other gates' flops capture from the crossbar's inputs and
+# from free flops, and aimed late they drew hold buffers onto those
+# paths: 1,986 of the 2,699 hold buffers of the tree's repair in
+# release_05 served the crossbar's inputs into the input gates' flops
+# (scripts/hold_buffers.tcl). They are aimed at the free mean.
 set gated_offset 23.0
-set gated_target [expr { $free_mean + $gated_offset }]
-puts [format "Clock: gated flops aimed at %.1f ps" $gated_target]
+puts [format "Clock: hold gates' flops aimed at %.1f ps, the other gates' at %.1f ps" \
+  [expr { $free_mean + $gated_offset }] $free_mean]
 set step 0
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
     continue
+  }
+  if { [string match *hold_gate* [$inst getName]] } {
+    set gated_target [expr { $free_mean + $gated_offset }]
+  } else {
+    set gated_target $free_mean
   }
   set gated_net [[$inst findITerm GCLK] getNet]
   set flops [flops_below $gated_net]

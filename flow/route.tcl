@@ -43,9 +43,19 @@ global_route -start_incremental
 detailed_placement -max_displacement 100
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_drv.rpt
 
+# The setup margin covers what the worst paths lose from global route to
+# extraction. In release_05 the worst path (regs.core_read_addr[3] to
+# counters.read_data) read +24.8 ps on global route's estimate and
+# +14.9 ps extracted: its data path was 10 ps faster extracted, but its
+# capture clock came 31 ps earlier and its launch clock 11 ps earlier, so
+# the skew that helped it shrank from 35 to 14 ps; global route's estimate
+# still puts more wire on the later clock branches. With 5 ps of margin
+# sign-off kept +12.6 ps; 40 ps aims at the 27 ps that release_04 kept.
+# From release_05's tree it resized 83 cells (74 of them to a faster
+# threshold), with no change in area at 1 um2, and gave +44.5 ps.
 estimate_parasitics -global_routing
 tighten_loop
-repair_timing -setup -setup_margin 5 -max_passes 100
+repair_timing -setup -setup_margin 40 -max_passes 100
 release_loop
 # Hold repair runs on one thread, where it takes no longer. At 12 threads
 # two runs from the same tree inserted 141 and 142 hold buffers.
