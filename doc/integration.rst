@@ -30,7 +30,7 @@ Macros                     10 SRAM and 2 register-file macros
 =========================  ==========================================
 
 Figures in sections 2 to 4 and 6 are read from the views that ``make views``
-wrote in run release_04, the build of record of release 1.0, and the
+wrote in run release_06, the build of record of release 1.0, and the
 sign-off figures of sections 4 and 7 come from the same run.
 
 2 Pins
@@ -126,23 +126,26 @@ that arrives at them. Its constraints add the 20 ps to the uncertainty of
 every path between the two clocks.
 
 The insertion delays from each clock pin to the block's sinks are given
-in the following table, in ps, from the clock report of run release_04
+in the following table, in ps, from the clock report of run release_06
 (``scripts/clock_report.tcl``) on sign-off's extracted parasitics. They
 are the shortest and longest clock paths to registers and macros.
 
 =========  ===================  ===================
 Corner     ``core_clk``         ``reg_clk``
 =========  ===================  ===================
-SS         285.5 to 376.6       307.6 to 318.0
-FF         166.1 to 230.1       176.8 to 185.7
+SS         238.8 to 359.1       308.7 to 321.2
+FF         143.5 to 220.2       177.5 to 186.7
 =========  ===================  ===================
 
-At SS the mean ``core_clk`` register latency is 323.0 ps, the macros'
-298.1 ps and the ``reg_clk`` registers' 314.3 ps. The macros are planned
+At SS the mean ``core_clk`` register latency is 322.3 ps, the macros'
+294.9 ps and the ``reg_clk`` registers' 315.9 ps. The macros are planned
 25 ps ahead of the registers (*Efate-PBUF specification*, section 8).
+The earliest ``core_clk`` sink is one hold register of the write port
+that the tree builder hung a level above its branch's leaves (run
+release_06, section 4).
 The routed repair swaps some clock buffers to another threshold of the
 same footprint where a hold path has no data cell left to slow
-(run release_04, section 3); the figures include those swaps.
+(run release_06, section 2); the figures include those swaps.
 
 5 Resets
 ========
@@ -216,26 +219,26 @@ the clock edge at the clock pin, so the block's own insertion delay is
 included. The worst values per interface are given in the following table,
 in ps, with output delays at a 4 fF load, as ``scripts/view_figures.py``
 reads them from the models of ``pbuf``. Those of ``pbuf_eco`` differ by
-0.9 ps at most (``core_rst_n`` hold, 190.8 ps at SS). Hold times at the inputs are
+1.0 ps at most (``wr_credit`` clock to output, 571.3 ps at SS). Hold times at the inputs are
 positive because the clock reaches the port registers through the block's
 tree.
 
 ===========================  ===============  ========  ========  ========
 Ports                        Figure           SS        TT        FF
 ===========================  ===============  ========  ========  ========
-``wr_*`` inputs              setup            58.1      14.9      -3.3
-                             hold             197.7     161.9     139.1
-``eg_credit``                setup            -60.5     -69.8     -72.7
-                             hold             203.8     163.6     138.0
-``core_rst_n``               setup            -115.1    -107.9    -99.8
-                             hold             189.9     155.1     133.7
-``s_axil_*`` inputs          setup            -13.3     -33.1     -38.8
-                             hold             217.8     168.6     136.7
-``reg_rst_n``                setup            -150.4    -124.6    -105.2
-                             hold             218.7     166.4     133.4
-``rd_*`` outputs             clock to output  548.4     389.8     299.7
-``wr_credit``                clock to output  463.9     341.6     273.4
-``s_axil_*`` outputs         clock to output  565.6     394.8     297.6
+``wr_*`` inputs              setup            47.6      9.1       -6.9
+                             hold             184.6     154.6     134.9
+``eg_credit``                setup            -78.9     -78.7     -77.3
+                             hold             205.1     165.1     139.7
+``core_rst_n``               setup            -113.6    -107.3    -99.8
+                             hold             192.4     156.1     134.8
+``s_axil_*`` inputs          setup            19.4      -13.3     -28.0
+                             hold             217.8     166.1     134.4
+``reg_rst_n``                setup            -150.1    -125.3    -106.6
+                             hold             218.0     166.9     135.3
+``rd_*`` outputs             clock to output  542.4     383.9     294.2
+``wr_credit``                clock to output  570.3     401.3     306.7
+``s_axil_*`` outputs         clock to output  542.3     379.9     287.1
 ===========================  ===============  ========  ========  ========
 
 The models describe the ``func`` mode. Scan ports are timed at the chip
@@ -246,7 +249,7 @@ from the ``shift`` constraints.
 
 Power at the sustained workload, with the bench's activity on the routed
 block, is given in the following table from the sign-off ``power`` check
-of run release_04. The macros have typical views only, and their figures
+of run release_06. The macros have typical views only, and their figures
 are estimates: sign-off adds the specification's 112 mW (12 mW per
 256x256, 5 mW per 64x256 and 3 mW per 128x64 macro) to what their
 Liberty views give.
@@ -256,15 +259,15 @@ Part                               Power
 =================================  ==========
 Macros (estimate)                  149.8 mW
 Sequential cells                   10.9 mW
-Combinational cells                11.0 mW
-Clock network                      6.4 mW
-Total                              178.2 mW
+Combinational cells                11.2 mW
+Clock network                      6.5 mW
+Total                              178.4 mW
 =================================  ==========
 
 The static drop limit is 3% per rail, and it holds for the sum of the
 chip's drop and the block's. The block's own drop, from the crossings of
 section 3 to its cells, is given in the following table from the sign-off
-``ir`` check of run release_04, the same in both revisions. What remains of the 3% is the limit for the
+``ir`` check of run release_06, the same in both revisions. What remains of the 3% is the limit for the
 chip's grid from the bumps to those crossings.
 
 =======  ==============  ==================  ========================
@@ -369,19 +372,20 @@ their views, and runs the sign-off command and the own checks on each.
 10 Open items
 =============
 
-In its build of record, run release_04, the sign-off command passes
-both revisions (SIGNOFF PASS), and the views of both revisions were
-built and read back. One of the project's own targets is missed, so the
-release is not complete. The following items stay open.
+In its build of record, run release_06, the sign-off command passes
+both revisions with the release bars (``signoff run --release``:
+SIGNOFF PASS), every own check passes in both, and the views of both
+revisions were built and read back. The following items stay open.
 
-- The selector loop of ``pbuf`` has 102.3 ps of setup slack at SS against
-  the 150 ps reserve that the ECO was to keep. ``pbuf_eco`` meets timing
-  with the ECO in place.
-- The hold slack at FF is almost zero: +0.04 ps in ``pbuf`` and +0.02 ps in
-  ``pbuf_eco``, on a scan hop inside the block. The chip's timing reads
-  the block with the chip's parasitics and clock around it, and hold can
-  come out a few ps worse there than for the block alone; the chip's
-  timing has to confirm it with the views of section 8 or flat.
+- Setup slack at SS is +12.6 ps in ``pbuf`` and +12.7 ps in ``pbuf_eco``,
+  less than the +27.4 ps of release_04; the path is
+  ``regs.core_read_addr[3]`` to ``counters.read_data[24]``, inside the
+  block.
+- The hold slack at FF is +4.39 ps in ``pbuf`` and +4.30 ps in
+  ``pbuf_eco``. The chip's timing reads the block with the chip's
+  parasitics and clock around it, and hold can come out a few ps worse
+  there than for the block alone; the chip's timing has to confirm it
+  with the views of section 8 or flat.
 - A first cell dropped for lack of space leaves its packet open, so the
   rest of the packet leaves without its first cell. This happens only
   when the crossbar sends without a credit.

@@ -228,3 +228,13 @@ placement and without taps and fillers after routing.
      - 0
      - 8,051 (pbuf), 8,058 (pbuf_eco)
      - 54,389 (pbuf), 54,472 (pbuf_eco), synthesized
+   * - `release_06 <release_06.rst>`_
+     - 4d40c5d
+     - both revisions to GDS, views, make signoff, then signoff run --release on both (PASS), own checks; figures equal release_05's
+     - +12.6 (pbuf), +12.7 (pbuf_eco)
+     - 0
+     - +4.39 (pbuf), +4.30 (pbuf_eco)
+     - 0
+     - 0
+     - 8,051 (pbuf), 8,058 (pbuf_eco)
+     - 54,389 (pbuf), 54,472 (pbuf_eco), synthesized

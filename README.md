@@ -9,25 +9,36 @@ ports. It is one flat level in ASAP7 at 937.5 MHz, with twelve SRAM macros.
 
 ![Routed pbuf](runs/release_05.png)
 
-The build of record is [release_05](runs/release_05.rst). In a fresh
-clone of commit 193b394 with an empty build folder, one uninterrupted
-`make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12` (14:12 to about
-17:00) built the base revision to GDS, made the ECO revision from its
-routed database, built the views of both and ran the sign-off command
-and the own checks on each. A second build of the same commit beside it
-gave byte-equal databases at every stage through global route. Later
-commits change documents and records only.
+The build of record is [release_06](runs/release_06.rst). In a fresh
+clone of commit 4d40c5d with an empty build folder, one uninterrupted
+`make signoff FLOW_THREADS=12` built the base revision to GDS, made the
+ECO revision from its routed database and built the views of both; then
+`signoff run signoff/pbuf.toml --release` and
+`signoff run signoff/pbuf_eco.toml --release` ran on that build, followed
+by the own checks of both. Commit 4d40c5d has the flow of release_05
+(193b394), and every stage output equals release_05's where release_05
+recorded a checksum, through global route; its figures equal release_05's,
+which runs/signoff.csv records and the release runs compared.
 
-The sign-off command passes both revisions: **SIGNOFF PASS** for `pbuf`
-(28 checks passed) and for `pbuf_eco` (29 checks passed), and every own
-check passes in both, the selector loop reserve included (169.3 ps
-against 150 ps). `signoff run --release` has not been run on this
-build, so **release 1.0 is not signed off with the release bars** (open
-items below).
+The sign-off command passes both revisions with the release bars:
+**SIGNOFF PASS** for `pbuf` (29 checks passed) and for `pbuf_eco`
+(30 checks passed) under `--release`, and every own check passes in both,
+the selector loop reserve included (169.3 ps against 150 ps).
+Release 1.0 is signed off with the release bars in this build. One
+condition set for this release is not met: setup slack and cell area are
+worse than release_04's (+12.6 ps against +27.4 ps, 8,050.9 against
+7,992.4 um2). Their causes are traced in release_06 section 4, and the
+changes for them are in commit 792ca0d, which is **not** the build of
+record and has not passed sign-off (open items below).
+
+Commits after 4d40c5d: 17a11a8 adds closure reports (scripts and the
+`make closure-reports` target, no flow change); 792ca0d changes the flow
+(tree script and global route's setup margin); the rest change documents
+and records only.
 
 ## Targets and results
 
-The figures below come from release_05. Slack is from sign-off's
+The figures below come from release_06 (equal to release_05's). Slack is from sign-off's
 extracted parasitics. Paths that touch a macro rest on the macros'
 typical-only views and are estimates.
 
@@ -47,14 +58,14 @@ typical-only views and are estimates.
 | Pins | all on the south edge, crossbar order | pass | pass, pins and order frozen | `scripts/check_floorplan.py`, `scripts/check_views.py`, sign-off `frozen` |
 | Signal layers | M1 to M7 | M2 to M7, 0 routing violations | M2 to M7, 0 routing violations | sign-off `routing` |
 | Scan | 16 chains, one clock each, full scan | 593 to 594 flops on core_clk, 341 on reg_clk, shift passes | chain 8 grows to 594, shift passes | `scripts/scan_shift.py` |
-| Clock trees | macros 25 ps ahead of the flops (window 53.3 ps), reg_clk within 15 ps of core_clk | pass; core_clk registers 238.8 to 359.1 ps at SS (mean 322.3 ps), reg_clk registers mean 315.9 ps | pass | `scripts/clock_report.tcl` |
+| Clock trees | macros 25 ps ahead of the flops (window 53.3 ps), reg_clk within 15 ps of core_clk | pass; core_clk registers 238.8 to 359.1 ps at SS (mean 322.3 ps, skew 120.3 ps), reg_clk registers mean 315.9 ps | pass | `scripts/clock_report.tcl` |
 | Clock pin slew | <= 60 ps at TT | 31.9 ps | 31.9 ps | sign-off `clocks` |
-| Static IR drop | <= 3% per rail | pass (VDD 2.08%, VSS 1.98% in release_04) | pass | sign-off `ir` |
+| Static IR drop | <= 3% per rail | pass (VDD 2.08%, VSS 1.98%) | pass | sign-off `ir` |
 | Power | recorded | 178.35 mW at TT on the sustained workload, most of it in the macros, an estimate from their Liberty views and the specification's figures | 178.37 mW | sign-off `power` |
 | DRC, LVS | clean | pass, pass | pass, pass | sign-off `drc`, `lvs` |
 | Four-state reset | no control output unknown after reset | pass, 443 cycles | pass, 443 cycles | `scripts/reset_sim.sh` |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | built, 41 of 41 read back | built, 41 of 41 read back | `make views` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | `make signoff` |
+| Sign-off | SIGNOFF PASS with the release bars | **SIGNOFF PASS** (`--release`) | **SIGNOFF PASS** (`--release`) | `signoff run --release` after `make signoff` |
 
 ## Hand-off
 
@@ -91,30 +102,44 @@ Closed:
   prefetch lifts the one-class figure from 0.7598 to 0.8662, and the
   restructured selector loop.
 - The base revision from `make gds`, and both revisions SIGNOFF PASS
-  with every own check passing from one uninterrupted `make signoff` in
-  a fresh clone (release_05).
+  under `signoff run --release`, with every own check passing, on one
+  uninterrupted `make signoff` in a fresh clone (release_06);
+  signoff/pending is empty.
 - The selector loop reserve: flow/loop_reserve.tcl holds the selector's
   and queue table's register-to-register paths to the period less
   180 ps around each setup repair and releases them before every report
   (doc/spec.rst section 8); the loop reads 200.9, 190.8 and 185.6 ps
   after placement, the tree's repair and global route, and 169.3 ps
-  extracted at sign-off (release_05, 102.3 ps in release_04).
+  extracted at sign-off (release_06, 102.3 ps in release_04).
 - Hold margin for the ECO: the routed repair aims at 3 ps at FF, and the
-  base keeps +4.39 ps (release_05). The ECO stage extracts and repairs
-  its own timing on data paths only (flow/eco_repair.tcl); in release_05
+  base keeps +4.39 ps (release_06). The ECO stage extracts and repairs
+  its own timing on data paths only (flow/eco_repair.tcl); in release_06
   it found nothing below its targets, and the ECO revision keeps
-  +4.30 ps.
+  +4.30 ps. `make signoff` runs the ECO's mode-by-mode check of both
+  modes (`reports/eco_repair_check.txt`, release_06 section 5).
 - Repeatable runs: placement's mirroring takes ties in net id order
   (flow/mirror.tcl) and global route's hold repair runs on one thread;
   two builds of one commit side by side gave byte-equal databases at
-  every stage through global route (release_05 section 2).
+  every stage through global route (release_05 section 2), and a build
+  of the same flow in another session gave the same checksums and every
+  later figure (release_06 section 2).
 - Synthesis removes cells that drive nothing: one-pin nets at global
   route 161 to 59.
 - Clock gates sized by output slew (one ICGx1 became ICGx4), the midway
   repeater of each macro clock path at a free row site splitting the
   path within 2 um, and global route's wire estimate scaled to the
   extraction (doc/spec.rst section 8).
-- Hand-off views of both revisions, read back, and the integration notes.
+- Hand-off views of both revisions, read back, and the integration notes
+  (doc/integration.rst) from release_06.
+- Closure reports (`make closure-reports`): the clock report's branch
+  section, global route's estimate against the extraction on the worst
+  paths, and the hold buffers by clock branch. On release_06 they trace
+  the skew to one write-port hold register hung a level above its
+  branch's leaves and to the slice-1 hold gate's branch (30 ps early on
+  extraction), the extra hold buffers to the late aim of the gated
+  branches (1,986 of 2,699 on the crossbar's inputs), and the lower setup
+  to useful skew that global route's estimate overstates (35 ps against
+  14 ps extracted on the worst path) (release_06 section 4).
 - Every stage, the ECO and view stages included, is redone when the
   content of its inputs changes, not their dates.
 - Own checks on both revisions: the four-state reset simulation, the scan
@@ -125,26 +150,25 @@ Closed:
 
 Open:
 
-- `signoff run --release` has not been run on release_05, so release 1.0
-  is not signed off with the release bars.
-- Setup at SS fell to +12.6 ps (+12.7 ps in `pbuf_eco`) from +27.4 ps in
-  release_04, on `regs.core_read_addr[3]` to `counters.read_data[24]`,
-  outside the loop, and cell area rose from 7,992.4 to 8,050.9 um2; the
-  cause was not traced.
-- The skew among the 8,902 core_clk registers grew from 88.2 to
-  120.3 ps at SS on sign-off's extraction (238.8 to 359.1 ps), although
-  the tree's estimate in a trial had given 35.2 ps; where the earliest
-  and latest sinks lie was not traced, and the gap between global
-  route's estimate and the extraction on the gated hold paths was not
-  measured again.
-- The repeat of detailed route and the routed repair between two builds
-  is not shown; the second build stopped at global route.
+- Setup at SS is +12.6 ps (+12.7 ps in `pbuf_eco`) against +27.4 ps in
+  release_04, and cell area 8,050.9 against 7,992.4 um2, so the
+  condition that both be no worse than release_04's is not met in the
+  build of record. Commit 792ca0d aims global route's setup repair at
+  40 ps and the flops behind the eight smaller clock gates at the free
+  mean, and gives a leaf buffer to flops hung early on branch nets; in
+  trials from release_06's databases it gave +44.5 ps at global route
+  with the same area, and 608 fewer hold buffers and 44 um2 less after
+  the tree. It has not yet been through detailed route and sign-off.
+- The skew among the 8,902 core_clk registers is 120.3 ps at SS on
+  sign-off's extraction (88.2 ps in release_04). The slice-1 hold gate's
+  branch (ICGx4) comes out 30 ps before the free flops' mean on
+  extraction, a change of 792ca0d will make the other gates' flops early
+  on extraction, and neither is fixed yet (release_06 section 9).
+- Detailed route and the routed repair are shown to repeat by equal
+  figures across two sessions, not by checksums of two builds side by
+  side.
 - The ECO's delay-cell branch and incremental route have not run in a
-  full build (nothing needed them in release_05), and `make signoff`
-  does not reach the ECO's mode-by-mode repair check
-  (`reports/eco_repair_check.txt`, made by `make eco` only).
-- doc/integration.rst still gives release_04's figures; it has not been
-  brought to release_05.
+  full build (nothing needed them in release_05 or release_06).
 - Hold at FF (+4.39 ps) is that of the block alone; timed flat inside
   the chip with the chip's own parasitics it can come out a few ps worse,
   so the chip's timing has to confirm it (doc/integration.rst
@@ -199,6 +223,7 @@ Python 3, and rumur for `make model`. The ASAP7 platform is read from
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `droute`, `hold`, `gds` | Flow stages into build/pbuf/ |
 | `make sources` | Sign-off supply sources from the floorplan database, into build/pbuf/ |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
+| `make closure-reports` | On a built base: the worst extracted paths read again on a fresh global route's estimate, and the hold buffers after the tree's repair and at global route by clock branch, into build/pbuf/reports/ (figures only) |
 | `make views` | Hand-off views of both revisions into build/pbuf/views/ and build/eco/pbuf/views/, each read back by `scripts/check_views.py` |
 | `make signoff` | Rebuilds both revisions to GDS, builds their views, runs `signoff run` on signoff/pbuf.toml and signoff/pbuf_eco.toml and the own checks of both (`SIGNOFF_ARGS=--record` records the figures) |
 | `make own-checks`, `make eco-checks` | Own checks of a routed revision: four-state reset simulation, scan shift, cell and SLVT report, clock report, selector loop report, floorplan check |
