@@ -238,3 +238,13 @@ placement and without taps and fillers after routing.
      - 0
      - 8,051 (pbuf), 8,058 (pbuf_eco)
      - 54,389 (pbuf), 54,472 (pbuf_eco), synthesized
+   * - `release_07 <release_07.rst>`_
+     - 792ca0d
+     - both revisions to GDS, views, both sign-off runs (PASS, --record), own checks, in one make signoff; base hold +1.24 ps misses the 3 ps margin
+     - +33.9 (pbuf), +33.8 (pbuf_eco)
+     - 0
+     - +1.24 (pbuf), +4.30 (pbuf_eco)
+     - 0
+     - 0
+     - 8,008 (pbuf), 8,015 (pbuf_eco)
+     - 54,389 (pbuf), 54,472 (pbuf_eco), synthesized

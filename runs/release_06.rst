@@ -334,7 +334,7 @@ tree and global route repeat the trials' figures: 14 strays given a leaf
 buffer, 2,091 hold buffers with the tree (+14.0 ps, +9.0 ps, area
 34,175 um2), and at global route +42.5 ps of setup, +10.0 ps of hold,
 142 hold buffers, 77 resizes, a loop of 220.7 ps and 34,187 um2. Its
-results after global route belong to its own record.
+results after global route are in release_07.
 
 9 Not done
 ==========

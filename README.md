@@ -29,12 +29,16 @@ condition set for this release is not met: setup slack and cell area are
 worse than release_04's (+12.6 ps against +27.4 ps, 8,050.9 against
 7,992.4 um2). Their causes are traced in release_06 section 4, and the
 changes for them are in commit 792ca0d, which is **not** the build of
-record and has not passed sign-off (open items below).
+record: its build (release_07) passes sign-off with setup +33.9 ps but
+keeps only +1.24 ps of hold at FF in the base (open items below).
 
 Commits after 4d40c5d: 17a11a8 adds closure reports (scripts and the
 `make closure-reports` target, no flow change); 792ca0d changes the flow
-(tree script and global route's setup margin); the rest change documents
-and records only.
+(tree script and global route's setup margin), built in
+[release_07](runs/release_07.rst), which passes sign-off but misses the
+base's 3 ps hold margin; the rest change documents and records only.
+runs/signoff.csv holds release_07's figures, those of HEAD's flow;
+release_06's equal the rows of release_05 in commit 65bdd4f.
 
 ## Targets and results
 
@@ -155,15 +159,20 @@ Open:
   condition that both be no worse than release_04's is not met in the
   build of record. Commit 792ca0d aims global route's setup repair at
   40 ps and the flops behind the eight smaller clock gates at the free
-  mean, and gives a leaf buffer to flops hung early on branch nets; in
-  trials from release_06's databases it gave +44.5 ps at global route
-  with the same area, and 608 fewer hold buffers and 44 um2 less after
-  the tree. It has not yet been through detailed route and sign-off.
+  mean, and gives a leaf buffer to flops hung early on branch nets. Its
+  build, [release_07](runs/release_07.rst), passes sign-off on both
+  revisions (`--record`, not `--release`) with setup +33.9 ps, cell area
+  8,008.4 um2 (still 16.0 um2 over release_04), skew 79.1 ps and a loop
+  of 216.0 ps, but its base keeps only +1.24 ps of hold at FF against the
+  3 ps margin (one port-to-scan-input path the routed repair could not
+  take); its ECO's own repair took the ECO revision to +4.30 ps. It is
+  therefore not the build of record, and HEAD's flow is that of
+  release_07, not of the build of record.
 - The skew among the 8,902 core_clk registers is 120.3 ps at SS on
-  sign-off's extraction (88.2 ps in release_04). The slice-1 hold gate's
-  branch (ICGx4) comes out 30 ps before the free flops' mean on
-  extraction, a change of 792ca0d will make the other gates' flops early
-  on extraction, and neither is fixed yet (release_06 section 9).
+  sign-off's extraction in the build of record (88.2 ps in release_04,
+  79.1 ps in release_07). In release_07 the eight smaller gates' flops
+  land 17 to 32 ps before the free flops on extraction and the slice-1
+  hold gate's branch (ICGx4) about 28 ps before (release_07 section 4).
 - Detailed route and the routed repair are shown to repeat by equal
   figures across two sessions, not by checksums of two builds side by
   side.
