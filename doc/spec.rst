@@ -603,7 +603,7 @@ Stage                       Setup margin  Hold margin   Selector loop
 Placement                   20 ps         --            period - 180 ps
 Repair with the tree        10 ps         10 ps         period - 180 ps
 Global route                40 ps         10 ps         period - 180 ps
-Routed block (swaps only)   0 ps          3 ps          --
+Routed block                0 ps          3 ps          --
 ==========================  ============  ============  ====================
 
 A repair works only on paths below its own margin, so without a bound of
@@ -615,7 +615,18 @@ every report and before the database is written, and sign-off holds no
 path to it. The routed block's repair takes hold at FF to 3 ps rather than
 to zero, because the ECO reroutes wires beside the frozen clock tree and
 cannot repair the tree itself. In run release_03 the ECO took 1.4 ps of
-hold from the base's worst path in that way. The setup margin at global
+hold from the base's worst path in that way. The routed repair swaps
+thresholds first, since a twin of the same footprint moves no wire; an
+endpoint that no swap lifts to 3 ps gets a delay cell in front of its pin,
+placed with every other cell locked and routed incrementally. In run
+release_07 one scan input path kept +1.24 ps at sign-off for want of that
+step.
+
+Hold repair before routing pads short paths with the kit's HB delay
+cells, which the platform otherwise keeps from the flow. One delay cell
+gives the delay of several buffers for its area, so the same hold slack
+costs less area and fewer cells: from release_07's tree, 988 delay cells
+took the place of 2,091 buffers and 51 um2. The setup margin at global
 route covers the useful skew that its estimate overstates: global route's
 estimate still puts more wire on the later clock branches, and in run
 release_06 the worst path lost 10 ps from global route to extraction

@@ -485,6 +485,73 @@ dict for {name change} $clock_swaps {
   puts "Hold: clock buffer $name $change"
 }
 
+# Repair by inserted delay cell
+# A miss that no swap could take gets a delay cell in front of its
+# endpoint pin alone, so that the driver's other loads keep their timing.
+# The smallest regular-threshold HB cell that lifts the endpoint to the
+# target is kept, provided setup there stays above 10 ps at SS. The
+# insertion is written out and made by flow/hold_apply.tcl, which places
+# the cell with every other cell locked and routes its two nets again. In
+# release_07 the one miss left by the swaps was scan_in[15] to
+# regs.write_address[6] (SI) at +0.7 ps, a path of regular-threshold
+# buffers whose delay cells were refused for their vias; the ECO's own
+# repair mended the same pin this way, from +1.28 to +12.74 ps.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set dbu [$block getDbUnitsPerMicron]
+set endpoints {}
+foreach path [hold_paths] {
+  lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+}
+set inserted {}
+set not_inserted {}
+foreach entry $endpoints {
+  lassign $entry endpoint slack
+  set pin_name [get_full_name $endpoint]
+  if { [get_property $endpoint is_port] || [get_property $endpoint is_clock] } {
+    dict set not_inserted $pin_name "not a data pin of a cell"
+    continue
+  }
+  set cell_name [get_full_name [get_cells -of_objects $endpoint]]
+  set db_inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
+  if { $db_inst eq "NULL" } {
+    set db_inst [$block findInst $cell_name]
+  }
+  if { $db_inst eq "NULL" } {
+    dict set not_inserted $pin_name "no database instance"
+    continue
+  }
+  lassign [$db_inst getLocation] x y
+  set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+  insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $endpoint -location $location \
+    -buffer_name hold_delay_ -net_name hold_delay_net_
+  set delay_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $endpoint] \
+    -filter "direction == output"]]
+  set kept ""
+  foreach master $hold_cells {
+    replace_cell $delay_inst $master
+    if { [get_property $endpoint slack_max] < 10.0 } {
+      break
+    }
+    set kept $master
+    if { [get_property $endpoint slack_min] >= $hold_target } {
+      break
+    }
+  }
+  if { $kept eq "" } {
+    remove_buffers [list $delay_inst]
+    dict set not_inserted $pin_name "setup below 10 ps"
+    continue
+  }
+  replace_cell $delay_inst $kept
+  dict set inserted $pin_name [list $kept {*}$location]
+  puts [format "Hold: %s at %.2f ps gets %s %s, %.2f ps by the estimate after" $pin_name \
+    $slack [get_full_name $delay_inst] $kept [get_property $endpoint slack_min]]
+}
+dict for {pin reason} $not_inserted {
+  puts "Hold: no delay cell inserted at $pin, $reason"
+}
+puts "Hold: [dict size $inserted] delay cells inserted"
+
 set after [llength [hold_paths]]
 puts "Hold: [dict size $swapped] cells swapped to a slower threshold, $kept_back swaps undone for setup"
 dict for {name change} $swapped {
@@ -513,5 +580,8 @@ dict for {name change} $delayed {
 }
 dict for {name change} $clock_swaps {
   puts $swaps [list replace_cell $name [lindex $change 1]]
+}
+dict for {pin_name delay} $inserted {
+  puts $swaps [list insert_delay $pin_name {*}$delay]
 }
 close $swaps

@@ -88,11 +88,13 @@ $(PNR_BUILD)/5_2_route.odb: $(PNR_BUILD)/5_1_grt.odb $(PNR_BUILD)/stamps/droute
 	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/5_2_route.log | tail -20; rm -f $@; exit 1; }
 	test -f $@
 
-# Hold repair on the extracted routed block, with an incremental route
+# Hold repair on the extracted routed block. Its delay cells, when there
+# are any, take an incremental detailed route of about 14 minutes and
+# 31 GB, so that step waits on ROUTE_LOCK too.
 $(PNR_BUILD)/5_3_hold.odb: $(PNR_BUILD)/5_2_route.odb $(PNR_BUILD)/stamps/hold
 	$(OPENROAD) -no_init -exit flow/hold_eco.tcl > $(PNR_BUILD)/logs/5_3_hold.log 2>&1 \
 	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/5_3_hold.log | tail -20; rm -f $@; exit 1; }
-	$(OPENROAD) -no_init -exit flow/hold_apply.tcl > $(PNR_BUILD)/logs/5_3_apply.log 2>&1 \
+	$(ROUTE_LOCK) $(OPENROAD) -no_init -exit flow/hold_apply.tcl > $(PNR_BUILD)/logs/5_3_apply.log 2>&1 \
 	  || { grep -E '^Error|ERROR' $(PNR_BUILD)/logs/5_3_apply.log | tail -20; rm -f $@; exit 1; }
 	test -f $@
 

@@ -60,7 +60,13 @@ release_loop
 # Hold repair runs on one thread, where it takes no longer. At 12 threads
 # two runs from the same tree inserted 141 and 142 hold buffers.
 set_thread_count 1
+# Hold buffers are the kit's delay cells, freed for this repair alone
+# (flow/cts_repair.tcl gives the reason). From release_07's tree, with the
+# delay cells in both repairs, this one inserted 54 in place of 142.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use $hold_cells
 repair_timing -hold  -hold_margin 10 -max_buffer_percent 30 -allow_setup_violations
+set_dont_use $hold_cells
 set_thread_count [env_or FLOW_THREADS 8]
 global_route -start_incremental
 detailed_placement -max_displacement 100
