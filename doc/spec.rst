@@ -603,7 +603,7 @@ Stage                       Setup margin  Hold margin   Selector loop
 Placement                   20 ps         --            period - 180 ps
 Repair with the tree        10 ps         10 ps         period - 180 ps
 Global route                40 ps         10 ps         period - 180 ps
-Routed block                0 ps          3 ps          --
+Routed block                0 ps          4 ps          --
 ==========================  ============  ============  ====================
 
 A repair works only on paths below its own margin, so without a bound of
@@ -612,12 +612,13 @@ Its register-to-register paths are therefore held to the period less
 180 ps during each setup repair, which is the 150 ps reserve and 30 ps for
 the step from the estimate to the extraction. The bound is removed before
 every report and before the database is written, and sign-off holds no
-path to it. The routed block's repair takes hold at FF to 3 ps rather than
-to zero, because the ECO reroutes wires beside the frozen clock tree and
-cannot repair the tree itself. In run release_03 the ECO took 1.4 ps of
-hold from the base's worst path in that way. The routed repair swaps
-thresholds first, since a twin of the same footprint moves no wire; an
-endpoint that no swap lifts to 3 ps gets a delay cell in front of its pin,
+path to it. The routed block keeps 3 ps of hold at FF rather than zero,
+because the ECO reroutes wires beside the frozen clock tree and cannot
+repair the tree itself; its repair aims at 4 ps, since its own
+extraction and sign-off's read one path up to 0.54 ps apart. In run
+release_03 the ECO took 1.4 ps of hold from the base's worst path in that
+way. The routed repair swaps thresholds first, since a twin of the same
+footprint moves no wire; an endpoint that no swap lifts to its aim gets a delay cell in front of its pin,
 placed with every other cell locked and routed incrementally. In run
 release_07 one scan input path kept +1.24 ps at sign-off for want of that
 step.

@@ -32,7 +32,12 @@ unset_case_analysis [get_ports scan_en]
 # Hold is repaired to 3 ps at FF, not to zero, because the ECO reroutes
 # wires beside the frozen clock tree and cannot repair the tree. In
 # release_03 the ECO took 1.4 ps from the base's worst hold path that way.
-set hold_target 3.0
+# This stage aims 1 ps past that margin, because its own extraction and
+# sign-off's read the same path up to 0.54 ps apart, either way: +0.7
+# against +1.24 ps in release_07, +4.6 against +4.39 ps in release_06.
+# In release_08 (commit 7204035) this stage left its worst endpoint at
+# +3.0 ps.
+set hold_target 4.0
 
 proc hold_paths { } {
   return [find_timing_paths -path_delay min -corner ff -group_path_count 100000 \
