@@ -30,7 +30,7 @@ Macros                     10 SRAM and 2 register-file macros
 =========================  ==========================================
 
 Figures in sections 2 to 4 and 6 are read from the views that ``make views``
-wrote in run release_06, the build of record of release 1.0, and the
+wrote in build C of run release_08, the build of record of release 1.0, and the
 sign-off figures of sections 4 and 7 come from the same run.
 
 2 Pins
@@ -126,26 +126,26 @@ that arrives at them. Its constraints add the 20 ps to the uncertainty of
 every path between the two clocks.
 
 The insertion delays from each clock pin to the block's sinks are given
-in the following table, in ps, from the clock report of run release_06
+in the following table, in ps, from the clock report of run release_08
 (``scripts/clock_report.tcl``) on sign-off's extracted parasitics. They
 are the shortest and longest clock paths to registers and macros.
 
 =========  ===================  ===================
 Corner     ``core_clk``         ``reg_clk``
 =========  ===================  ===================
-SS         238.8 to 359.1       308.7 to 321.2
-FF         143.5 to 220.2       177.5 to 186.7
+SS         276.1 to 357.6       310.0 to 322.3
+FF         166.2 to 218.9       177.7 to 187.3
 =========  ===================  ===================
 
-At SS the mean ``core_clk`` register latency is 322.3 ps, the macros'
-294.9 ps and the ``reg_clk`` registers' 315.9 ps. The macros are planned
+At SS the mean ``core_clk`` register latency is 318.5 ps, the macros'
+295.0 ps and the ``reg_clk`` registers' 316.9 ps. The macros are planned
 25 ps ahead of the registers (*Efate-PBUF specification*, section 8).
-The earliest ``core_clk`` sink is one hold register of the write port
-that the tree builder hung a level above its branch's leaves (run
-release_06, section 4).
+The earliest ``core_clk`` registers are hold registers of write port
+slice 1 (283.5 ps at SS), and the latest free registers on one leaf
+(357.6 ps); the 74.1 ps between them are the block's own skew.
 The routed repair swaps some clock buffers to another threshold of the
 same footprint where a hold path has no data cell left to slow
-(run release_06, section 2); the figures include those swaps.
+(run release_08, section 4); the figures include those swaps.
 
 5 Resets
 ========
@@ -219,26 +219,26 @@ the clock edge at the clock pin, so the block's own insertion delay is
 included. The worst values per interface are given in the following table,
 in ps, with output delays at a 4 fF load, as ``scripts/view_figures.py``
 reads them from the models of ``pbuf``. Those of ``pbuf_eco`` differ by
-1.0 ps at most (``wr_credit`` clock to output, 571.3 ps at SS). Hold times at the inputs are
+0.4 ps at most (``reg_rst_n`` setup, -107.0 ps at SS). Hold times at the inputs are
 positive because the clock reaches the port registers through the block's
 tree.
 
 ===========================  ===============  ========  ========  ========
 Ports                        Figure           SS        TT        FF
 ===========================  ===============  ========  ========  ========
-``wr_*`` inputs              setup            47.6      9.1       -6.9
-                             hold             184.6     154.6     134.9
-``eg_credit``                setup            -78.9     -78.7     -77.3
-                             hold             205.1     165.1     139.7
-``core_rst_n``               setup            -113.6    -107.3    -99.8
-                             hold             192.4     156.1     134.8
-``s_axil_*`` inputs          setup            19.4      -13.3     -28.0
-                             hold             217.8     166.1     134.4
-``reg_rst_n``                setup            -150.1    -125.3    -106.6
-                             hold             218.0     166.9     135.3
-``rd_*`` outputs             clock to output  542.4     383.9     294.2
-``wr_credit``                clock to output  570.3     401.3     306.7
-``s_axil_*`` outputs         clock to output  542.3     379.9     287.1
+``wr_*`` inputs              setup            71.8      26.7      6.9
+                             hold             174.5     142.0     125.1
+``eg_credit``                setup            -83.4     -81.6     -79.0
+                             hold             206.5     166.3     140.8
+``core_rst_n``               setup            -88.9     -94.0     -91.4
+                             hold             189.3     154.0     134.0
+``s_axil_*`` inputs          setup            15.0      -16.4     -30.4
+                             hold             220.3     168.2     136.2
+``reg_rst_n``                setup            -106.6    -98.6     -87.8
+                             hold             196.0     152.5     124.6
+``rd_*`` outputs             clock to output  542.2     385.8     296.9
+``wr_credit``                clock to output  574.3     404.5     309.3
+``s_axil_*`` outputs         clock to output  540.4     379.2     286.7
 ===========================  ===============  ========  ========  ========
 
 The models describe the ``func`` mode. Scan ports are timed at the chip
@@ -249,7 +249,7 @@ from the ``shift`` constraints.
 
 Power at the sustained workload, with the bench's activity on the routed
 block, is given in the following table from the sign-off ``power`` check
-of run release_06. The macros have typical views only, and their figures
+of run release_08. The macros have typical views only, and their figures
 are estimates: sign-off adds the specification's 112 mW (12 mW per
 256x256, 5 mW per 64x256 and 3 mW per 128x64 macro) to what their
 Liberty views give.
@@ -259,15 +259,15 @@ Part                               Power
 =================================  ==========
 Macros (estimate)                  149.8 mW
 Sequential cells                   10.9 mW
-Combinational cells                11.2 mW
+Combinational cells                10.7 mW
 Clock network                      6.5 mW
-Total                              178.4 mW
+Total                              177.9 mW
 =================================  ==========
 
 The static drop limit is 3% per rail, and it holds for the sum of the
 chip's drop and the block's. The block's own drop, from the crossings of
 section 3 to its cells, is given in the following table from the sign-off
-``ir`` check of run release_06, the same in both revisions. What remains of the 3% is the limit for the
+``ir`` check of run release_08, the same in both revisions. What remains of the 3% is the limit for the
 chip's grid from the bumps to those crossings.
 
 =======  ==============  ==================  ========================
@@ -372,16 +372,12 @@ their views, and runs the sign-off command and the own checks on each.
 10 Open items
 =============
 
-In its build of record, run release_06, the sign-off command passes
-both revisions with the release bars (``signoff run --release``:
+In its build of record, build C of run release_08, the sign-off command
+passes both revisions with the release bars (``signoff run --release``:
 SIGNOFF PASS), every own check passes in both, and the views of both
 revisions were built and read back. The following items stay open.
 
-- Setup slack at SS is +12.6 ps in ``pbuf`` and +12.7 ps in ``pbuf_eco``,
-  less than the +27.4 ps of release_04; the path is
-  ``regs.core_read_addr[3]`` to ``counters.read_data[24]``, inside the
-  block.
-- The hold slack at FF is +4.39 ps in ``pbuf`` and +4.30 ps in
+- The hold slack at FF is +5.12 ps in ``pbuf`` and +4.82 ps in
   ``pbuf_eco``. The chip's timing reads the block with the chip's
   parasitics and clock around it, and hold can come out a few ps worse
   there than for the block alone; the chip's timing has to confirm it

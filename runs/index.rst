@@ -248,3 +248,13 @@ placement and without taps and fillers after routing.
      - 0
      - 8,008 (pbuf), 8,015 (pbuf_eco)
      - 54,389 (pbuf), 54,472 (pbuf_eco), synthesized
+   * - `release_08 <release_08.rst>`_
+     - 7204035 (builds A, B), 1773b61 (build C)
+     - build C: both revisions to GDS, views, both sign-off runs (--record), own checks, in one make signoff, then signoff run --release on both; builds A and B equal through the routed repair
+     - +37.9 (pbuf), +37.9 (pbuf_eco)
+     - 0
+     - +5.12 (pbuf), +4.82 (pbuf_eco)
+     - 0
+     - 0
+     - 7,952 (pbuf), 7,959 (pbuf_eco)
+     - 54,389 (pbuf), 54,472 (pbuf_eco), synthesized

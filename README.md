@@ -7,65 +7,57 @@ alternate cycles, and a 64-cell overflow store, keeps a linked list per
 queue, and returns one cell per cycle to the egress pipeline of four 100GbE
 ports. It is one flat level in ASAP7 at 937.5 MHz, with twelve SRAM macros.
 
-![Routed pbuf](runs/release_05.png)
+![Routed pbuf](runs/release_08.png)
 
-The build of record is [release_06](runs/release_06.rst). In a fresh
-clone of commit 4d40c5d with an empty build folder, one uninterrupted
-`make signoff FLOW_THREADS=12` built the base revision to GDS, made the
-ECO revision from its routed database and built the views of both; then
+The build of record is build C of [release_08](runs/release_08.rst). In
+a fresh clone of commit 1773b61 with an empty build folder, one
+uninterrupted `make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12` built
+the base revision to GDS, made the ECO revision from its routed database,
+built the views of both, ran the sign-off command on both and the own
+checks of both, and recorded the figures in runs/signoff.csv; then
 `signoff run signoff/pbuf.toml --release` and
-`signoff run signoff/pbuf_eco.toml --release` ran on that build, followed
-by the own checks of both. Commit 4d40c5d has the flow of release_05
-(193b394), and every stage output equals release_05's where release_05
-recorded a checksum, through global route; its figures equal release_05's,
-which runs/signoff.csv records and the release runs compared.
+`signoff run signoff/pbuf_eco.toml --release` ran on that build.
 
 The sign-off command passes both revisions with the release bars:
-**SIGNOFF PASS** for `pbuf` (29 checks passed) and for `pbuf_eco`
-(30 checks passed) under `--release`, and every own check passes in both,
-the selector loop reserve included (169.3 ps against 150 ps).
-Release 1.0 is signed off with the release bars in this build. One
-condition set for this release is not met: setup slack and cell area are
-worse than release_04's (+12.6 ps against +27.4 ps, 8,050.9 against
-7,992.4 um2). Their causes are traced in release_06 section 4, and the
-changes for them are in commit 792ca0d, which is **not** the build of
-record: its build (release_07) passes sign-off with setup +33.9 ps but
-keeps only +1.24 ps of hold at FF in the base (open items below).
+**SIGNOFF PASS** for `pbuf` and for `pbuf_eco` under `--release`, and
+every own check passes in both. Release 1.0 is signed off with the
+release bars in this build, and every condition set for it is met: the
+base keeps +5.12 ps of hold at FF against its 3 ps margin and the ECO
+revision +4.82 ps after its own repair, the selector loop keeps 210.4 ps
+against its 150 ps reserve, setup (+37.9 ps) and cell area
+(7,951.9 um2) are better than release_04's (+27.4 ps, 7,992.4 um2), and
+two builds of one commit gave byte-equal databases through global
+route, detailed route and the routed repair (release_08 section 2).
 
-Commits after 4d40c5d: 17a11a8 adds closure reports (scripts and the
-`make closure-reports` target, no flow change); 792ca0d changes the flow
-(tree script and global route's setup margin), built in
-[release_07](runs/release_07.rst), which passes sign-off but misses the
-base's 3 ps hold margin; the rest change documents and records only.
-runs/signoff.csv holds release_07's figures, those of HEAD's flow;
-release_06's equal the rows of release_05 in commit 65bdd4f.
+Commits after 1773b61 change records and documents only.
 
 ## Targets and results
 
-The figures below come from release_06 (equal to release_05's). Slack is from sign-off's
+The figures below come from build C of release_08. Slack is from sign-off's
 extracted parasitics. Paths that touch a macro rest on the macros'
 typical-only views and are estimates.
 
 | Target | Specification | `pbuf` | `pbuf_eco` | Measured by |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.0667 ns, setup slack >= 0 | +12.6 ps | +12.7 ps | sign-off `slack` |
-| Hold at FF | >= 0; the base keeps 3 ps for the ECO (doc/spec.rst section 8) | +4.39 ps | +4.30 ps | sign-off `slack` |
-| Selector loop at SS | >= 150 ps in the base for the ECO, >= 0 after it | 169.3 ps | 157.5 ps | `scripts/loop_report.tcl` |
+| Core clock at SS 0.63 V 100 C | 1.0667 ns, setup slack >= 0 | +37.9 ps | +37.9 ps | sign-off `slack` |
+| Hold at FF | >= 0; the base keeps 3 ps for the ECO (doc/spec.rst section 8) | +5.12 ps | +4.82 ps | sign-off `slack` |
+| Selector loop at SS | >= 150 ps in the base for the ECO, >= 0 after it | 210.4 ps | 145.1 ps | `scripts/loop_report.tcl` |
 | Throughput, sustained workload | >= 0.95 cells per cycle | 1.000 | 1.000 | bench `test=workload` |
 | Read latency from the pick | <= 5 cycles | 4 | 4 | bench `test=latency` |
 | One active class per port | >= 0.834 cells per cycle (400 Gb/s) | 0.8662 | 0.8609 | bench `test=one_class` (lowest of random and port-order arrivals at both crossbar delays) |
 | Incast priority | overflow head wins over equal-class half heads only above 48 cells | -- | pass | bench `test=overflow` of the patched bench |
 | Cells | about 54,000 as placed (planned at 49,000, corrected at RTL freeze) | 54,389 synthesized | 54,472 synthesized | sign-off `size`, `placement` |
+| Cell area | no more than release_04's 7,992.4 um2 (a condition of release 1.0) | 7,951.9 um2 | 7,958.7 um2 | sign-off figure `cell_area_um2` |
 | ECO size | <= 300 cells added or moved, macros and clock tree frozen | -- | 59 added, 0 moved, frozen items unchanged | sign-off `frozen`, `goals` |
-| SLVT share | <= 32% of cells | 6.0% | 6.0% | `scripts/cell_report.py` on the routed netlist |
+| SLVT share | <= 32% of cells | 6.2% | 6.3% | `scripts/cell_report.py` on the routed netlist |
 | Outline and utilization | 64,700 um2 at most, near 1.2:1, 53 +/- 1% at the start of placement | 277.29 x 233.28 um die (64,686 um2), core 1.192:1, 53.5% | same outline | `scripts/check_floorplan.py` (21 of 21, and 19 of 19 without the room items) |
 | Pins | all on the south edge, crossbar order | pass | pass, pins and order frozen | `scripts/check_floorplan.py`, `scripts/check_views.py`, sign-off `frozen` |
 | Signal layers | M1 to M7 | M2 to M7, 0 routing violations | M2 to M7, 0 routing violations | sign-off `routing` |
 | Scan | 16 chains, one clock each, full scan | 593 to 594 flops on core_clk, 341 on reg_clk, shift passes | chain 8 grows to 594, shift passes | `scripts/scan_shift.py` |
-| Clock trees | macros 25 ps ahead of the flops (window 53.3 ps), reg_clk within 15 ps of core_clk | pass; core_clk registers 238.8 to 359.1 ps at SS (mean 322.3 ps, skew 120.3 ps), reg_clk registers mean 315.9 ps | pass | `scripts/clock_report.tcl` |
-| Clock pin slew | <= 60 ps at TT | 31.9 ps | 31.9 ps | sign-off `clocks` |
+| Clock trees | macros 25 ps ahead of the flops (window 53.3 ps), reg_clk within 15 ps of core_clk | pass; core_clk registers 283.5 to 357.6 ps at SS (mean 318.5 ps, skew 74.1 ps), macros mean 295.0 ps, reg_clk registers mean 316.9 ps | pass | `scripts/clock_report.tcl` |
+| Clock pin slew | <= 60 ps at TT | 30.6 ps | 30.6 ps | sign-off `clocks` |
 | Static IR drop | <= 3% per rail | pass (VDD 2.08%, VSS 1.98%) | pass | sign-off `ir` |
-| Power | recorded | 178.35 mW at TT on the sustained workload, most of it in the macros, an estimate from their Liberty views and the specification's figures | 178.37 mW | sign-off `power` |
+| Power | recorded | 177.87 mW at TT on the sustained workload, most of it in the macros, an estimate from their Liberty views and the specification's figures | 177.89 mW | sign-off `power` |
 | DRC, LVS | clean | pass, pass | pass, pass | sign-off `drc`, `lvs` |
 | Four-state reset | no control output unknown after reset | pass, 443 cycles | pass, 443 cycles | `scripts/reset_sim.sh` |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | built, 41 of 41 read back | built, 41 of 41 read back | `make views` |
@@ -107,43 +99,50 @@ Closed:
   restructured selector loop.
 - The base revision from `make gds`, and both revisions SIGNOFF PASS
   under `signoff run --release`, with every own check passing, on one
-  uninterrupted `make signoff` in a fresh clone (release_06);
+  uninterrupted `make signoff` in a fresh clone of 1773b61 (release_08);
   signoff/pending is empty.
 - The selector loop reserve: flow/loop_reserve.tcl holds the selector's
   and queue table's register-to-register paths to the period less
   180 ps around each setup repair and releases them before every report
-  (doc/spec.rst section 8); the loop reads 200.9, 190.8 and 185.6 ps
-  after placement, the tree's repair and global route, and 169.3 ps
-  extracted at sign-off (release_06, 102.3 ps in release_04).
-- Hold margin for the ECO: the routed repair aims at 3 ps at FF, and the
-  base keeps +4.39 ps (release_06). The ECO stage extracts and repairs
-  its own timing on data paths only (flow/eco_repair.tcl); in release_06
-  it found nothing below its targets, and the ECO revision keeps
-  +4.30 ps. `make signoff` runs the ECO's mode-by-mode check of both
-  modes (`reports/eco_repair_check.txt`, release_06 section 5).
+  (doc/spec.rst section 8); the loop reads 200.9, 190.8 and 221.0 ps
+  after placement, the tree's repair and global route, and 210.4 ps
+  extracted at sign-off (release_08; 102.3 ps in release_04).
+- Setup and cell area no worse than release_04's with the loop reserve
+  kept: +37.9 ps against +27.4 ps and 7,951.9 against 7,992.4 um2
+  (release_08). Global route's setup repair aims at 40 ps to cover the
+  useful skew that its estimate overstates, and hold repair uses delay
+  cells (doc/spec.rst section 8).
+- Hold margin for the ECO: the base keeps +5.12 ps at FF against its
+  3 ps margin. The routed repair aims at 4 ps with threshold swaps and
+  clock buffer swaps, and puts a delay cell before an endpoint that no
+  swap lifts (flow/hold_eco.tcl, flow/hold_apply.tcl). The ECO stage
+  extracts and repairs its own timing on data paths only
+  (flow/eco_repair.tcl); in release_08 it found nothing below its
+  targets, and the ECO revision keeps +4.82 ps. `make signoff` runs the
+  ECO's mode-by-mode check (`reports/eco_repair_check.txt`).
+- Hold repair with the kit's delay cells: the tree's repair and global
+  route's pad short paths with HB delay cells, freed for the hold repair
+  alone, 988 and 54 of them against 1,903 and 142 buffers in release_04
+  and 2,091 and 142 in release_07 (release_08 section 4).
 - Repeatable runs: placement's mirroring takes ties in net id order
-  (flow/mirror.tcl) and global route's hold repair runs on one thread;
-  two builds of one commit side by side gave byte-equal databases at
-  every stage through global route (release_05 section 2), and a build
-  of the same flow in another session gave the same checksums and every
-  later figure (release_06 section 2).
+  (flow/mirror.tcl) and global route's hold repair runs on one thread.
+  Three builds of this flow in fresh clones gave byte-equal databases at
+  every stage through global route, and two of them through detailed
+  route and the routed repair, with the two detailed routes run at
+  different times under different loads (release_08 section 2).
 - Synthesis removes cells that drive nothing: one-pin nets at global
   route 161 to 59.
 - Clock gates sized by output slew (one ICGx1 became ICGx4), the midway
   repeater of each macro clock path at a free row site splitting the
-  path within 2 um, and global route's wire estimate scaled to the
-  extraction (doc/spec.rst section 8).
+  path within 2 um, global route's wire estimate scaled to the
+  extraction, the flops behind the smaller clock gates aimed at the free
+  flops' mean, and a leaf buffer for a flop hung early on a branch net
+  (doc/spec.rst section 8).
 - Hand-off views of both revisions, read back, and the integration notes
-  (doc/integration.rst) from release_06.
+  (doc/integration.rst) from release_08.
 - Closure reports (`make closure-reports`): the clock report's branch
   section, global route's estimate against the extraction on the worst
-  paths, and the hold buffers by clock branch. On release_06 they trace
-  the skew to one write-port hold register hung a level above its
-  branch's leaves and to the slice-1 hold gate's branch (30 ps early on
-  extraction), the extra hold buffers to the late aim of the gated
-  branches (1,986 of 2,699 on the crossbar's inputs), and the lower setup
-  to useful skew that global route's estimate overstates (35 ps against
-  14 ps extracted on the worst path) (release_06 section 4).
+  paths, and the hold buffers by clock branch (release_06 section 4).
 - Every stage, the ECO and view stages included, is redone when the
   content of its inputs changes, not their dates.
 - Own checks on both revisions: the four-state reset simulation, the scan
@@ -154,34 +153,19 @@ Closed:
 
 Open:
 
-- Setup at SS is +12.6 ps (+12.7 ps in `pbuf_eco`) against +27.4 ps in
-  release_04, and cell area 8,050.9 against 7,992.4 um2, so the
-  condition that both be no worse than release_04's is not met in the
-  build of record. Commit 792ca0d aims global route's setup repair at
-  40 ps and the flops behind the eight smaller clock gates at the free
-  mean, and gives a leaf buffer to flops hung early on branch nets. Its
-  build, [release_07](runs/release_07.rst), passes sign-off on both
-  revisions (`--record`, not `--release`) with setup +33.9 ps, cell area
-  8,008.4 um2 (still 16.0 um2 over release_04), skew 79.1 ps and a loop
-  of 216.0 ps, but its base keeps only +1.24 ps of hold at FF against the
-  3 ps margin (one port-to-scan-input path the routed repair could not
-  take); its ECO's own repair took the ECO revision to +4.30 ps. It is
-  therefore not the build of record, and HEAD's flow is that of
-  release_07, not of the build of record.
-- The skew among the 8,902 core_clk registers is 120.3 ps at SS on
-  sign-off's extraction in the build of record (88.2 ps in release_04,
-  79.1 ps in release_07). In release_07 the eight smaller gates' flops
-  land 17 to 32 ps before the free flops on extraction and the slice-1
-  hold gate's branch (ICGx4) about 28 ps before (release_07 section 4).
-- Detailed route and the routed repair are shown to repeat by equal
-  figures across two sessions, not by checksums of two builds side by
-  side.
-- The ECO's delay-cell branch and incremental route have not run in a
-  full build (nothing needed them in release_05 or release_06).
-- Hold at FF (+4.39 ps) is that of the block alone; timed flat inside
-  the chip with the chip's own parasitics it can come out a few ps worse,
-  so the chip's timing has to confirm it (doc/integration.rst
-  section 10).
+- The routed repair's delay-cell step has run only in a trial on
+  release_07's routed block (release_08 section 3), where it took the
+  one endpoint that no swap could lift from +0.7 to +13.3 ps and routed
+  clean; no endpoint of the build of record needed it. The ECO's own
+  delay-cell branch ran in the full build of release_07.
+- The skew among the 8,902 core_clk registers is 74.1 ps at SS (88.2 ps
+  in release_04). The eight smaller clock gates' flops land 20 to 32 ps
+  before the free flops' mean, since their aim is taken before the macro
+  clock paths are hung on the tree, and the slice-1 hold gate's branch
+  spans 40 ps (release_08 section 7). The clock checks pass.
+- Hold at FF is that of the block alone; timed flat inside the chip with
+  the chip's own parasitics it can come out a few ps worse, so the
+  chip's timing has to confirm it (doc/integration.rst section 10).
 - A first cell dropped for lack of space leaves its packet open, so the
   rest of such a packet leaves without its first cell. This happens only
   when the crossbar sends without a credit, and is kept as the interface
