@@ -126,9 +126,10 @@ Closed:
   and 2,091 and 142 in release_07 (release_08 section 4).
 - Repeatable runs: placement's mirroring takes ties in net id order
   (flow/mirror.tcl) and global route's hold repair runs on one thread.
-  Three builds of this flow in fresh clones gave byte-equal databases at
-  every stage through global route, and two of them through detailed
-  route and the routed repair, with the two detailed routes run at
+  Three builds in fresh clones, two of 7204035 and one of 1773b61 (whose
+  flow differs only in the routed repair), gave byte-equal databases at
+  every stage through detailed route, and the two of 7204035 through the
+  routed repair too, with the two detailed routes run at
   different times under different loads (release_08 section 2).
 - Synthesis removes cells that drive nothing: one-pin nets at global
   route 161 to 59.
