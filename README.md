@@ -129,7 +129,7 @@ Closed:
   Three builds in fresh clones, two of 7204035 and one of 1773b61 (whose
   flow differs only in the routed repair), gave byte-equal databases at
   every stage through detailed route, and the two of 7204035 through the
-  routed repair too, with the two detailed routes run at
+  routed repair too, with the three detailed routes run at
   different times under different loads (release_08 section 2).
 - Synthesis removes cells that drive nothing: one-pin nets at global
   route 161 to 59.
