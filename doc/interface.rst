@@ -304,10 +304,18 @@ Workload                    Traffic                                      Cells p
                                                                          cycle
 ==========================  ===========================================  ==========
 Sustained                   every queue of every port backlogged         >= 0.95
-One active class per port   one backlogged queue per port, single-cell   >= 0.834
-                            packets, arrival ports drawn at random or
-                            taken in port order (cycle modulo 4)
+One active class per port   one backlogged queue per port, all four of   >= 0.834
+                            one class, single-cell packets, arrival
+                            ports drawn at random or taken in port
+                            order (cycle modulo 4)
 ==========================  ===========================================  ==========
+
+With a different class on each port, a port whose class is below the
+others' can get less than its line rate, because the highest eligible
+class wins every read slot (0.78 to 0.81 cells per cycle in total with
+one backlogged queue per port, the buffer filled before the window, every
+credit used at once, crossbar delay 2 and egress credits returned 10
+cycles after each cell leaves).
 
 The sustained workload is the requirement's, and its bar of 0.95 applies
 in full. The one-class bar is a separate property of the ping-pong
@@ -364,7 +372,7 @@ effect returns the old value, and a later one the new value.
 
 The register map is given in the following table. Per-queue registers sit
 at ``base + 4*q``. Counters are 32 bits wide, wrap, and are cleared by the
-core reset. Read-only bits above a register's width read as 0.
+core reset. Bits above a register's width read as 0 and ignore writes.
 
 ======  ========================  ======  ======  ==============================  ==============================================
 Offset  Name                      Access  Domain  Bits                            Content
@@ -490,10 +498,14 @@ cell is picked                                              cell is the head.
 9 Revision pbuf_eco
 ===================
 
-Revision ``pbuf_eco`` drains an incast burst from the overflow store
-before arrivals stall. It differs from the base revision in the pick rule
-of section 5.1 alone, and everything else in this document holds for both
-revisions.
+Revision ``pbuf_eco`` gives the read slot to overflow heads over half
+heads of their class while the overflow store is crowded. Because the
+cells of a queue leave in order, the rule reaches only cells that are
+heads, so it does not drain overflow cells that wait behind half cells of
+their own queue, and an incast to one queue stalls arrivals about as long
+as in the base revision. The revision differs from the base revision in
+the pick rule of section 5.1 alone, and everything else in this document
+holds for both revisions.
 
 9.1 Crowded overflow store
 --------------------------

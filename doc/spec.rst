@@ -679,10 +679,9 @@ built by location.
 11 Revision pbuf_eco
 ====================
 
-Revision ``pbuf_eco`` lets the cells of a crowded overflow store win the
-read slot over cells of the same class in either half, so that an incast
-burst drains from the overflow store before arrivals stall. The rule is
-specified in section 9 of *Efate-PBUF interface*. The base revision ships
+Revision ``pbuf_eco`` changes the pick rule while the overflow store is
+crowded. The rule, and where its effect stops, are given in section 9 of
+*Efate-PBUF interface*. The base revision ships
 without it, and both revisions are built from one checkout.
 
 11.1 Logic
