@@ -30,7 +30,7 @@ Macros                     10 SRAM and 2 register-file macros
 =========================  ==========================================
 
 Figures in sections 2 to 4 and 6 are read from the views that ``make views``
-wrote in build C of run release_08, the build of record of release 1.0, and the
+wrote in run release_09, the build of record of release 1.0, and the
 sign-off figures of sections 4 and 7 come from the same run.
 
 2 Pins
@@ -126,7 +126,7 @@ that arrives at them. Its constraints add the 20 ps to the uncertainty of
 every path between the two clocks.
 
 The insertion delays from each clock pin to the block's sinks are given
-in the following table, in ps, from the clock report of run release_08
+in the following table, in ps, from the clock report of run release_09
 (``scripts/clock_report.tcl``) on sign-off's extracted parasitics. They
 are the shortest and longest clock paths to registers and macros.
 
@@ -247,35 +247,41 @@ from the ``shift`` constraints.
 7 Power
 =======
 
-Power at the sustained workload, with the bench's activity on the routed
-block, is given in the following table from the sign-off ``power`` check
-of run release_08. The macros have typical views only, and their figures
-are estimates: sign-off adds the specification's 112 mW (12 mW per
-256x256, 5 mW per 64x256 and 3 mW per 128x64 macro) to what their
-Liberty views give.
+Power and static drop are judged at SS, 0.63 V, 100 C, where every
+target holds. Power at the sustained workload, with the bench's activity
+on the routed block, is given in the following table from the sign-off
+``power`` check of run release_09 (``pbuf``; ``pbuf_eco`` 172.6 mW). The
+macros have typical views only, and their figures are estimates:
+sign-off adds the specification's 112 mW (12 mW per 256x256, 5 mW per
+64x256 and 3 mW per 128x64 macro) to what their Liberty views give, at
+every corner.
 
 =================================  ==========
 Part                               Power
 =================================  ==========
 Macros (estimate)                  149.8 mW
-Sequential cells                   10.9 mW
-Combinational cells                10.7 mW
-Clock network                      6.5 mW
-Total                              177.9 mW
+Sequential cells                   8.6 mW
+Combinational cells                9.0 mW
+Clock network                      5.2 mW
+Total                              172.6 mW
 =================================  ==========
 
-The static drop limit is 3% per rail, and it holds for the sum of the
-chip's drop and the block's. The block's own drop, from the crossings of
-section 3 to its cells, is given in the following table from the sign-off
-``ir`` check of run release_08, the same in both revisions. What remains of the 3% is the limit for the
-chip's grid from the bumps to those crossings.
+The static drop limit is 3% of 0.63 V, 18.9 mV, per rail from the bump
+to the cell, and it holds for the sum of the chip's drop and the block's.
+The block's own drop, from the crossings of section 3 to its cells, is
+given in the following table from the sign-off ``ir`` check of run
+release_09 at SS, the same in both revisions to 0.1 mV, with its worst
+point at ``link_store.g_half[0].links.macro`` on both rails. What
+remains of the 18.9 mV is the limit for the chip's grid from the bumps to
+those crossings.
 
-=======  ==============  ==================  ========================
-Rail     Block drop      Block drop (worst)  Left to the chip's grid
-=======  ==============  ==================  ========================
-VDD      2.08%           14.5 mV             0.92%
-VSS      1.98%           13.9 mV             1.02%
-=======  ==============  ==================  ========================
+=======  ==================  ==================  ==========================
+Rail     Block drop          Block drop          Left to the chip's grid
+         (mV)                (% of 0.63 V)       (mV, % of 0.63 V)
+=======  ==================  ==================  ==========================
+VDD      16.1                2.56%               2.8 mV, 0.44%
+VSS      15.4                2.45%               3.5 mV, 0.55%
+=======  ==================  ==================  ==========================
 
 8 Views
 =======
@@ -372,7 +378,7 @@ their views, and runs the sign-off command and the own checks on each.
 10 Open items
 =============
 
-In its build of record, build C of run release_08, the sign-off command
+In its build of record, run release_09, the sign-off command
 passes both revisions with the release bars (``signoff run --release``:
 SIGNOFF PASS), every own check passes in both, and the views of both
 revisions were built and read back. The following items stay open.

@@ -657,9 +657,10 @@ each new floorplan database (``make sources``), and the sign-off
 configuration includes them from there, so the drop is always judged at
 the straps of the floorplan that was built.
 
-The macro power estimates add up to 112 mW (8 x 12, 2 x 5 and 2 x 3). The
-static drop limit is 3% of 0.63 V, 18.9 mV, on each rail, from the bump
-to the cell. The block is judged from the crossings of its M7 straps with
+The macro power estimates add up to 112 mW (8 x 12, 2 x 5 and 2 x 3).
+Sign-off judges power and static drop at SS, 0.63 V, 100 C, where every
+target holds. The static drop limit is 3% of 0.63 V, 18.9 mV, on each
+rail, from the bump to the cell. The block is judged from the crossings of its M7 straps with
 the chip's M8 straps, and the drops of the two levels add, so what the
 block's own drop leaves of the 3% is the chip's share. The integration
 notes give both.

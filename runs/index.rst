@@ -258,3 +258,13 @@ placement and without taps and fillers after routing.
      - 0
      - 7,952 (pbuf), 7,959 (pbuf_eco)
      - 54,389 (pbuf), 54,472 (pbuf_eco), synthesized
+   * - `release_09 <release_09.rst>`_
+     - 3d4d236
+     - both revisions to GDS, views, both sign-off runs (--record) with power and static drop at SS, own checks, in one make signoff, then signoff run --release on both; equal with release_08 through detailed route
+     - +37.9 (pbuf), +37.9 (pbuf_eco)
+     - 0
+     - +5.12 (pbuf), +4.82 (pbuf_eco)
+     - 0
+     - 0
+     - 7,952 (pbuf), 7,959 (pbuf_eco)
+     - 54,389 (pbuf), 54,472 (pbuf_eco), synthesized

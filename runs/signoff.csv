@@ -10,7 +10,7 @@ pbuf,excepted_endpoints,0
 pbuf,exceptions,2
 pbuf,hold_slack_ns,0.005121
 pbuf,period_ns,1.0667
-pbuf,power_mw,177.871
+pbuf,power_mw,172.586
 pbuf,setup_slack_ns,0.037898
 pbuf,synth_cells,54389
 pbuf,timed_endpoints,43944
@@ -27,7 +27,7 @@ pbuf_eco,excepted_endpoints,0
 pbuf_eco,exceptions,2
 pbuf_eco,hold_slack_ns,0.004823
 pbuf_eco,period_ns,1.0667
-pbuf_eco,power_mw,177.893
+pbuf_eco,power_mw,172.613
 pbuf_eco,setup_slack_ns,0.037871
 pbuf_eco,synth_cells,54472
 pbuf_eco,timed_endpoints,43948

@@ -7,10 +7,10 @@ alternate cycles, and a 64-cell overflow store, keeps a linked list per
 queue, and returns one cell per cycle to the egress pipeline of four 100GbE
 ports. It is one flat level in ASAP7 at 937.5 MHz, with twelve SRAM macros.
 
-![Routed pbuf](runs/release_08.png)
+![Routed pbuf](runs/release_09.png)
 
-The build of record is build C of [release_08](runs/release_08.rst). In
-a fresh clone of commit 1773b61 with an empty build folder, one
+The build of record is [release_09](runs/release_09.rst). In
+a fresh clone of commit 3d4d236 with an empty build folder, one
 uninterrupted `make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12` built
 the base revision to GDS, made the ECO revision from its routed database,
 built the views of both, ran the sign-off command on both and the own
@@ -28,12 +28,18 @@ against its 150 ps reserve, setup (+37.9 ps) and cell area
 (7,951.9 um2) are better than release_04's (+27.4 ps, 7,992.4 um2), and
 two builds of one commit gave byte-equal databases through global
 route, detailed route and the routed repair (release_08 section 2).
+Power and static drop are signed off at SS, 0.63 V: the block's drop is
+16.1 mV on VDD and 15.4 mV on VSS (2.56% and 2.45% against 3%), which
+leaves the chip's grid 2.8 and 3.5 mV of the 18.9 mV limit
+(doc/integration.rst section 7). The build of record equals release_08's
+build C through detailed route, and every recorded figure but the power
+is the same.
 
-Commits after 1773b61 change records and documents only.
+Commits after 3d4d236 change records and documents only.
 
 ## Targets and results
 
-The figures below come from build C of release_08. Slack is from sign-off's
+The figures below come from release_09. Slack is from sign-off's
 extracted parasitics. Paths that touch a macro rest on the macros'
 typical-only views and are estimates.
 
@@ -56,8 +62,8 @@ typical-only views and are estimates.
 | Scan | 16 chains, one clock each, full scan | 593 to 594 flops on core_clk, 341 on reg_clk, shift passes | chain 8 grows to 594, shift passes | `scripts/scan_shift.py` |
 | Clock trees | macros 25 ps ahead of the flops (window 53.3 ps), reg_clk within 15 ps of core_clk | pass; core_clk registers 283.5 to 357.6 ps at SS (mean 318.5 ps, skew 74.1 ps), macros mean 295.0 ps, reg_clk registers mean 316.9 ps | pass | `scripts/clock_report.tcl` |
 | Clock pin slew | <= 60 ps at TT | 30.6 ps | 30.6 ps | sign-off `clocks` |
-| Static IR drop | <= 3% per rail | pass (VDD 2.08%, VSS 1.98%) | pass | sign-off `ir` |
-| Power | recorded | 177.87 mW at TT on the sustained workload, most of it in the macros, an estimate from their Liberty views and the specification's figures | 177.89 mW | sign-off `power` |
+| Static IR drop at SS | <= 3% of 0.63 V (18.9 mV) per rail, bump to cell, block and chip together | 16.1 mV (2.56%) VDD, 15.4 mV (2.45%) VSS; the chip's grid keeps 2.8 mV (0.44%) and 3.5 mV (0.55%) | 16.1 mV (2.56%) VDD, 15.4 mV (2.45%) VSS | sign-off `ir` |
+| Power at SS | recorded | 172.59 mW on the sustained workload, 149.8 mW of it in the macros, an estimate from their Liberty views and the specification's figures | 172.61 mW | sign-off `power` |
 | DRC, LVS | clean | pass, pass | pass, pass | sign-off `drc`, `lvs` |
 | Four-state reset | no control output unknown after reset | pass, 443 cycles | pass, 443 cycles | `scripts/reset_sim.sh` |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | built, 41 of 41 read back | built, 41 of 41 read back | `make views` |
@@ -99,8 +105,8 @@ Closed:
   restructured selector loop.
 - The base revision from `make gds`, and both revisions SIGNOFF PASS
   under `signoff run --release`, with every own check passing, on one
-  uninterrupted `make signoff` in a fresh clone of 1773b61 (release_08);
-  signoff/pending is empty.
+  uninterrupted `make signoff` in a fresh clone of 3d4d236 (release_09),
+  with power and static drop judged at SS; signoff/pending is empty.
 - The selector loop reserve: flow/loop_reserve.tcl holds the selector's
   and queue table's register-to-register paths to the period less
   180 ps around each setup repair and releases them before every report
@@ -126,11 +132,12 @@ Closed:
   and 2,091 and 142 in release_07 (release_08 section 4).
 - Repeatable runs: placement's mirroring takes ties in net id order
   (flow/mirror.tcl) and global route's hold repair runs on one thread.
-  Three builds in fresh clones, two of 7204035 and one of 1773b61 (whose
-  flow differs only in the routed repair), gave byte-equal databases at
-  every stage through detailed route, and the two of 7204035 through the
-  routed repair too, with the three detailed routes run at
-  different times under different loads (release_08 section 2).
+  Four builds in fresh clones, two of 7204035, one of 1773b61 (whose
+  flow differs only in the routed repair) and one of 3d4d236 in a later
+  session, gave byte-equal databases at every stage
+  through detailed route, and the two of 7204035 through the routed
+  repair too, with the four detailed routes run at different times under
+  different loads (release_08 section 2, release_09 section 2).
 - Synthesis removes cells that drive nothing: one-pin nets at global
   route 161 to 59.
 - Clock gates sized by output slew (one ICGx1 became ICGx4), the midway
@@ -140,7 +147,7 @@ Closed:
   flops' mean, and a leaf buffer for a flop hung early on a branch net
   (doc/spec.rst section 8).
 - Hand-off views of both revisions, read back, and the integration notes
-  (doc/integration.rst) from release_08.
+  (doc/integration.rst) from release_09.
 - Closure reports (`make closure-reports`): the clock report's branch
   section, global route's estimate against the extraction on the worst
   paths, and the hold buffers by clock branch (release_06 section 4).
