@@ -388,6 +388,12 @@ revisions were built and read back. The following items stay open.
   parasitics and clock around it, and hold can come out a few ps worse
   there than for the block alone; the chip's timing has to confirm it
   with the views of section 8 or flat.
+- The block's static drop at SS leaves the chip's grid 2.8 mV (0.44% of
+  0.63 V) on VDD and 3.5 mV on VSS from the bumps to the block's M7
+  straps (section 7). Both rails are worst at the first link-store macro
+  (``link_store.g_half[0].links.macro``). If the chip's grid cannot keep
+  to that, the block's straps near that macro have to be made denser; the
+  block's grid has not been tried that way.
 - A first cell dropped for lack of space leaves its packet open, so the
   rest of the packet leaves without its first cell. This happens only
   when the crossbar sends without a credit.

@@ -85,9 +85,10 @@ revisions, and both are within 3%, so the grid was not changed and the
 design was not laid out again. The ECO revision reads VDD 2.5592% and
 VSS 2.4467%.
 
-The drop rises by 11% on VDD at SS although the power falls, since the
-macros, which draw most of the current near the worst instance, keep
-their power and draw it at the lower supply. The specification's limit is
+The drop rises by 11% on VDD at SS although the power falls: 149.8 of
+the 172.6 mW are the macros', which do not fall with the corner
+(section 4), and the same power at 0.63 V is 11% more current than at
+0.7 V. The specification's limit is
 18.9 mV, 3% of 0.63 V, from the bump to the cell. The block's own drop
 leaves the chip's grid 2.8 mV (0.44% of 0.63 V) on VDD and 3.5 mV
 (0.55%) on VSS.

@@ -174,6 +174,10 @@ Open:
 - Hold at FF is that of the block alone; timed flat inside the chip with
   the chip's own parasitics it can come out a few ps worse, so the
   chip's timing has to confirm it (doc/integration.rst section 10).
+- The block's static drop at SS leaves the chip's grid only 2.8 mV
+  (0.44% of 0.63 V) on VDD and 3.5 mV (0.55%) on VSS of the 18.9 mV limit
+  (release_09 section 3); a denser grid over the first link-store
+  macro, where both rails are worst, has not been tried.
 - A first cell dropped for lack of space leaves its packet open, so the
   rest of such a packet leaves without its first cell. This happens only
   when the crossbar sends without a credit, and is kept as the interface
